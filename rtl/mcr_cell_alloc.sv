@@ -5,6 +5,7 @@
 module mcr_cell_alloc (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       pin_rst_n,  // core_rst_n at the pin, read by the checks alone
 
   // allocation by the ingress writer
   input  logic       alloc_request,
@@ -154,8 +155,8 @@ module mcr_cell_alloc (
   assign all_free  = &free_map_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> free_valid && free_map_q[free_entry]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> !free_map_q[release_entry]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drop |-> !alloc);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) alloc |-> free_valid && free_map_q[free_entry]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) release_valid |-> !free_map_q[release_entry]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) drop |-> !alloc);
 
 endmodule

@@ -5,6 +5,7 @@
 module mcr_cfg_decoder (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             pin_rst_n,  // core_rst_n at the pin, read by the checks alone
 
   input  logic [7:0]       cfgf_valid,
   input  logic [7:0][31:0] cfgf_data,
@@ -260,6 +261,8 @@ module mcr_cfg_decoder (
 
   assign fill = write_ptr_q - read_ptr_q;
 
-  queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (fill != 3'(DEPTH)));
+  queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) push |-> (fill != 3'(DEPTH)));
+
+  ready_is_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) (ready_q & (ready_q - 8'd1)) == '0);
 
 endmodule

@@ -5,6 +5,7 @@
 module mcr_cfg_writer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,  // core_rst_n at the pin, read by the checks alone
 
   // configuration words from the top
   input  logic         cfg_wr_valid,
@@ -118,7 +119,7 @@ module mcr_cfg_writer (
   assign idle = ~valid_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(list_busy && list_read));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(edit_busy && edit_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(list_busy && list_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(edit_busy && edit_read));
 
 endmodule

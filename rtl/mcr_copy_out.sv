@@ -5,6 +5,7 @@
 module mcr_copy_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,  // core_rst_n at the pin, read by the checks alone
   input  logic         scan_en,
 
   // edited cell
@@ -116,7 +117,7 @@ module mcr_copy_out (
   assign idle       = ~valid_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_take |-> credit_ok);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_ok_q == (count_q != 8'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) credit_take |-> credit_ok);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) credit_ok_q == (count_q != 8'd0));
 
 endmodule

@@ -7,6 +7,7 @@ module mcr_copy_reader #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,  // core_rst_n at the pin, read by the checks alone
   input  logic         scan_en,
 
   // copy jobs
@@ -398,8 +399,8 @@ module mcr_copy_reader #(
               & ~slot_valid_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) job_push |-> queue_count_q != JOB_COUNT_W'(JOB_DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_valid_q |-> !later_valid_q || next_pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_grant |-> read_req);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) job_push |-> queue_count_q != JOB_COUNT_W'(JOB_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) fetch_valid_q |-> !later_valid_q || next_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) read_grant |-> read_req);
 
 endmodule

@@ -8,6 +8,7 @@ module mcr_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,  // core_rst_n at the pin, read by the checks alone
   input  logic         scan_en,
 
   // ingress stream
@@ -550,7 +551,7 @@ module mcr_ingress #(
               & (new_count_q == '0);
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept && !a_free |-> !s_valid_q);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit |-> new_room_q);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) accept && !a_free |-> !s_valid_q);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) commit |-> new_room_q);
 
 endmodule

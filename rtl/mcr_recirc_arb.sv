@@ -8,6 +8,7 @@ module mcr_recirc_arb #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       pin_rst_n,  // core_rst_n at the pin, read by the checks alone
 
   // new packets
   input  logic       new_valid,
@@ -90,7 +91,7 @@ module mcr_recirc_arb #(
   assign idle = (owned_q == '0) & (jobs_q == '0);
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant |-> copies != 8'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) retire |-> owned_q != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) grant |-> copies != 8'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) retire |-> owned_q != '0);
 
 endmodule

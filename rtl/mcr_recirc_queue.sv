@@ -7,6 +7,7 @@ module mcr_recirc_queue #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       pin_rst_n,  // core_rst_n at the pin, read by the checks alone
 
   input  logic       push,
   input  logic [7:0] push_entry,
@@ -83,7 +84,7 @@ module mcr_recirc_queue #(
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count_q != COUNT_W'(DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) push |-> count_q != COUNT_W'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

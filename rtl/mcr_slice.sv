@@ -122,6 +122,7 @@ module mcr_slice #(
   mcr_ingress u_ingress (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .pin_rst_n          (core_rst_n),
     .scan_en            (scan_en),
     .ing_valid          (ing_valid),
     .ing_ready          (ing_ready),
@@ -165,6 +166,7 @@ module mcr_slice #(
   mcr_cell_alloc u_cell_alloc (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .pin_rst_n          (core_rst_n),
     .alloc_request      (write_req),
     .alloc              (write_grant),
     .alloc_link         (alloc_link),
@@ -228,6 +230,7 @@ module mcr_slice #(
   ) u_recirc_arb (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .pin_rst_n     (core_rst_n),
     .new_valid     (new_valid),
     .new_entry     (new_entry),
     .new_cells     (new_cells),
@@ -260,6 +263,7 @@ module mcr_slice #(
   ) u_recirc_queue (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .pin_rst_n   (core_rst_n),
     .push        (push),
     .push_entry  (push_entry),
     .push_cells  (push_cells),
@@ -305,7 +309,10 @@ module mcr_slice #(
   // The pass returns its descriptor to the queue three cycles after the
   // grant, so it can be granted again four cycles after it. The bound is six.
   // A reset inside those three cycles clears the pass, so it is left out.
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  // Like every check of the slice, it waits for the pin's reset too: in
+  // gate-level runs every register starts at random, and the synchronizer's
+  // output can read high before the reset has acted.
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     $past(grant && !grant_last && rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1)
     |-> push && push_entry == $past(grant_entry, 3));
 
@@ -345,6 +352,7 @@ module mcr_slice #(
   ) u_copy_reader (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .pin_rst_n     (core_rst_n),
     .scan_en       (scan_en),
     .job_push      (job_valid),
     .job_entry     (job_entry),
@@ -402,6 +410,7 @@ module mcr_slice #(
   mcr_copy_out u_copy_out (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .pin_rst_n   (core_rst_n),
     .scan_en     (scan_en),
     .out_valid   (out_valid),
     .out_sop     (out_sop),
@@ -520,6 +529,7 @@ module mcr_slice #(
   mcr_cfg_writer u_cfg_writer (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .pin_rst_n      (core_rst_n),
     .cfg_wr_valid   (cfg_wr_valid),
     .cfg_wr_kind    (cfg_wr_kind),
     .cfg_wr_index   (cfg_wr_index),

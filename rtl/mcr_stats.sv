@@ -5,6 +5,7 @@
 module mcr_stats (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            pin_rst_n,  // core_rst_n at the pin, read by the checks alone
   input  logic            scan_en,
 
   input  logic [7:0][5:0] stat_event,
@@ -250,5 +251,10 @@ module mcr_stats (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  carry_never_doubles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) (wrap & pending_q) == '0);
 
 endmodule

@@ -565,6 +565,7 @@ module mcr_top (
   mcr_cfg_decoder u_cfg_decoder (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .pin_rst_n    (core_rst_n),
     .cfgf_valid   (cfgf_valid),
     .cfgf_data    (cfgf_data),
     .cfgf_last    (cfgf_last),
@@ -631,6 +632,7 @@ module mcr_top (
   mcr_stats u_stats (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .pin_rst_n      (core_rst_n),
     .scan_en        (scan_en),
     .stat_event     (stat_event),
     .snapshot_req   (stat_req_sync),
