@@ -78,8 +78,11 @@ set_false_path -hold -from [get_ports trst_n]
 # ============================================================================
 # Core reset
 # ============================================================================
-# The zero input delay only gives the timer a clock for the pin.
-set_input_delay {*}$outside 0 [get_ports core_rst_n]
+# The zero input delay only gives the timer a clock for the pin. It counts
+# from the clock's source, not from the registers' mean arrival: with the
+# reference pin the bound below took in the tree's latency as well, which
+# left the test-mode reset path 400 ps of its cycle.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # core_rst_n is asynchronous. It reaches the top's core through its two-flop
 # synchronizer, or through the bypass in test mode, so its paths are bounded
 # to one core cycle.
