@@ -39,6 +39,51 @@ proc legalize_edits {} {
     puts "eco: [llength $locked] cells held"
 }
 
+# Pins whose hold stands under the guard get buffers ahead of them, up to
+# two, each step timed again: the scan inputs of the top's flops and the
+# data inputs of the header-vector stages
+proc guarded_pins {} {
+    set pins {}
+    set groups [lmap {pattern centre} $::hv_stages {string trim $pattern *}]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set si [$inst findITerm SI]
+        if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+            lappend pins [get_pins [$inst getName]/SI]
+        }
+        set group [$inst getGroup]
+        set data  [$inst findITerm D]
+        if {$group ne "NULL" && [$group getName] in $groups && $data ne "NULL" && [$data getNet] ne "NULL"} {
+            lappend pins [get_pins [$inst getName]/D]
+        }
+    }
+    return $pins
+}
+
+proc guard_pins {guard cell} {
+    set pins  [guarded_pins]
+    set added 0
+    for {set step 0} {$step < 2} {incr step} {
+        set low {}
+        foreach pin $pins {
+            if {[get_property $pin slack_min] < $guard} {
+                lappend low $pin
+            }
+        }
+        foreach pin $low {
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_guard -net_name hold_guard
+        }
+        incr added [llength $low]
+        puts "pins under [format %.1f $guard] ps of hold, step $step: [llength $low] of [llength $pins]"
+        if {[llength $low] == 0} {
+            break
+        }
+    }
+    return $added
+}
+
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -57,6 +102,7 @@ repair_timing -setup
 release_bus_inputs
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
     {*}[dict get $tool_options hold_repair]
+guard_pins $hold_guard $scan_buffer_cell
 repair_design -slew_margin $slew_margin
 legalize_edits
 check_placement -verbose

@@ -32,11 +32,16 @@ foreach iterm [[[[$block findInst clock_entry] findITerm Y] getNet] getITerms] {
     }
 }
 
+set trunk_cells [lsort -unique [lmap iterm $trunk_inputs {[$iterm getInst] getName}]]
+
 # The count is checked on global routes once the cells stand, and topped
 # up while it is off by a cell or more
 set round 0
 while {1} {
-    unset_dont_touch [get_cells clock_root]
+    # The root and the trunk's first repeaters are kept from repair: the
+    # delay cells ahead of them are let in by hand
+    set kept [get_cells [concat clock_root $trunk_cells]]
+    unset_dont_touch $kept
     for {set cell 0} {$cell < abs($cells)} {incr cell} {
         if {$cells > 0} {
             delay_before [list [$root findITerm A]] eco_root_delay_${round}_$cell
@@ -44,7 +49,7 @@ while {1} {
             delay_before $trunk_inputs eco_trunk_delay_${round}_$cell
         }
     }
-    set_dont_touch [get_cells clock_root]
+    set_dont_touch $kept
     legalize_edits
     global_route -end_incremental
     estimate_parasitics -global_routing

@@ -172,3 +172,12 @@ set hold_margin       5
 # On extracted wires the hold repair aims lower still
 set eco_hold_margin   2
 
+# Scan inputs and the header-vector stages' data inputs get a guard of
+# their own. On the top of commit a32786b the sign-off read 12.6 ps of hold
+# missed at FF on 24 scan inputs of the second header-vector column that
+# this flow's extraction read as met by 1.3 ps, since their flops sit on
+# leaves with different delay cells; and the routed ECO read the bus inputs
+# of the first column 13 ps worse than its repair on global routes. Shift
+# paths have over 200 ps of setup in hand, the bus inputs over 80 ps.
+set hold_guard        15.0
+
