@@ -84,6 +84,54 @@ proc guard_pins {guard cell} {
     return $added
 }
 
+# The sign-off of this ECO's first result (run 16) read five scan inputs
+# under 5 ps of hold at FF (worst -6.1 ps), each fed straight by a
+# statistics flop behind a clock gate; this flow's extraction read them 20
+# to 26 ps better, over the guard above. Each gets one more scan buffer.
+set signoff_hold_pins {
+    {u_cfg_decoder.data_q[151]$_DFF_P_/SI}
+    {u_cfg_decoder.data_q[176]$_DFF_P_/SI}
+    {u_cfg_decoder.data_q[211]$_DFF_P_/SI}
+    {u_hv_stage1.out_data[27]$_DFF_P_/SI}
+    {u_stats.add_high_q[24]$_DFF_P_/SI}
+}
+
+# The same sign-off read slews up to 346 ps against the 320 ps limit on
+# three pins of the test-mode net: the last slew repair keeps 35% in hand.
+set eco_slew_margin 35
+
+# The test pins stand under case analysis in every timed mode, so their
+# nets switch in none and this flow reads no slew on them, while the
+# sign-off's slew check reads them all the same: 3 pins of the test-mode net
+# over the limit in run 16 and in its repeat. The body runs with those pins
+# free, and each mode's own case analysis is read back from its constraints.
+proc with_held_pins_free {body} {
+    set held {}
+    foreach mode $::timing_modes {
+        set sdc [open [file dirname $::env(TOP_SDC)]/$mode.sdc]
+        foreach line [split [read $sdc] \n] {
+            if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} $line -> value port]} {
+                lappend held $mode $value $port
+            }
+        }
+        close $sdc
+    }
+    if {[llength $held] == 0} {
+        error "no case analysis on ports read from the modes' constraints"
+    }
+    foreach {mode value port} $held {
+        set_mode $mode
+        unset_case_analysis [get_ports $port]
+    }
+    uplevel 1 $body
+    foreach {mode value port} $held {
+        set_mode $mode
+        set_case_analysis $value [get_ports $port]
+    }
+    set_mode [lindex $::timing_modes 0]
+    puts "held pins let go and held again: [expr {[llength $held] / 3}] in [llength $::timing_modes] modes"
+}
+
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -103,7 +151,11 @@ release_bus_inputs
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
     {*}[dict get $tool_options hold_repair]
 guard_pins $hold_guard $scan_buffer_cell
-repair_design -slew_margin $slew_margin
+foreach pin $signoff_hold_pins {
+    insert_buffer -buffer_cell $scan_buffer_cell -load_pins [get_pins $pin] \
+        -buffer_name signoff_hold -net_name signoff_hold
+}
+with_held_pins_free {repair_design -slew_margin $eco_slew_margin}
 legalize_edits
 check_placement -verbose
 global_route -end_incremental
