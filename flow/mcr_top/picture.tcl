@@ -9,8 +9,14 @@ foreach lef $lef_files {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply grid and the taps would hide the cells and the regions
-save_image -resolution 0.2 \
+# The supply grid, the taps and the filler would hide the cells and the
+# regions. PICTURE_RESOLUTION gives the um a pixel (default 0.2).
+set resolution 0.2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/Welltap false} -display_option {Misc/Regions true} \
+    -display_option {Instances/Physical/Welltap false} \
+    -display_option [list "Instances/Physical/Fill cell" false] -display_option {Misc/Regions true} \
     $::env(PICTURE_PNG)
