@@ -128,7 +128,7 @@ proc delay_before {loads name} {
     set block [ord::get_db_block]
     set base  $name
     set count 0
-    while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
         set name ${base}_[incr count]
     }
     set input [[lindex $loads 0] getNet]
@@ -138,7 +138,7 @@ proc delay_before {loads name} {
         }
     }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_delay_cell] $name]
-    set net  [odb::dbNet_create $block $name]
+    set net  [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net

@@ -17,11 +17,12 @@ proc microns {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-# A clock buffer at (x, y) um on the given input net, driving a net of its
-# own name
+# A clock buffer at (x, y) um on the given input net, driving a net named
+# after it. No net shares an instance's name: the sign-off's parasitics
+# reader took such a net's nodes for the instance's pins.
 proc clock_buffer {name master x y input} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    set net  [odb::dbNet_create $::block $name]
+    set net  [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net

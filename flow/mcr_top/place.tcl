@@ -85,8 +85,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [lmap value [nearest_row_point [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}]] {expr {double($value) / $dbu}}]
+    # The buffer's name keeps no bracket of the port's: the sign-off's
+    # parasitics reader matched no pin of a cell named port_x[0]123
+    regsub -all {[^A-Za-z0-9_]} $name _ plain
     set buffer [[ord::get_db_block] findInst [get_full_name [insert_buffer -net [$net getName] \
-        -buffer_cell $port_buffer -location $location -buffer_name port_$name -net_name port_$name]]]
+        -buffer_cell $port_buffer -location $location -buffer_name port_$plain -net_name port_$plain]]]
     if {$kept} {
         foreach cell [concat $kept_cells [list $buffer]] {
             $cell setDoNotTouch 1

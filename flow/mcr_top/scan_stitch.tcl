@@ -37,7 +37,7 @@ set scan_buffers 0
 proc scan_buffer {net flop} {
     set name  scan_buffer_$::scan_buffers
     set inst  [odb::dbInst_create $::block [$::db findMaster $::scan_buffer_cell] $name]
-    set out   [odb::dbNet_create $::block $name]
+    set out   [odb::dbNet_create $::block ${name}_net]
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $out
     $inst setLocation {*}[$flop getLocation]

@@ -33,6 +33,10 @@ foreach register [get_cells [all_registers -clock $scan_clock -cells]] {
     if {$master eq "NULL"} {
         error "no scan flop for [[$inst getMaster] getName]"
     }
+    # The new flop takes the database's own name, with its brackets escaped
+    # as read from the netlist; the timer's name has them bare, which the
+    # sign-off's parasitics reader did not match to the flop's pins
+    set name [$inst getName]
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
