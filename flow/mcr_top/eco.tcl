@@ -132,6 +132,68 @@ proc with_held_pins_free {body} {
     puts "held pins let go and held again: [expr {[llength $held] / 3}] in [llength $::timing_modes] modes"
 }
 
+# Routed nets are not cut for length by the slew repair, which can only
+# size their driver: on the rebuilt top a BUFx10 still drove 304 um of M5 to
+# one load, which this flow read at 245 ps and the sign-off at 346 ps (run
+# 18). A signal net whose slew still stands over this share of the limit
+# gets a repeater midway between its driver and its farthest load.
+set split_slew 0.55
+
+proc split_slow_wires {share cell} {
+    set limit [expr {$share * 320.0}]
+    set split 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+            continue
+        }
+        set driver {}
+        set loads  {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                    set driver {}
+                    break
+                }
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0 || [[$driver getInst] isBlock]} {
+            continue
+        }
+        set worst 0
+        set far   {}
+        set reach -1
+        lassign [[$driver getInst] getLocation] dx dy
+        foreach load $loads {
+            set pin  [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+            if {$pin eq ""} {
+                continue
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lassign [[$load getInst] getLocation] lx ly
+            set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+            if {$distance > $reach} {
+                set reach $distance
+                set far   [list $lx $ly]
+            }
+        }
+        if {$worst <= $limit || $far eq ""} {
+            continue
+        }
+        lassign $far lx ly
+        set dbu [$::block getDbUnitsPerMicron]
+        set location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]]
+        if {[catch {insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
+                        -buffer_name split_wire -net_name split_wire} message]} {
+            error "no repeater on [$net getName] ([format %.0f $worst] ps): $message"
+        }
+        incr split
+    }
+    puts "nets over [format %.0f $limit] ps of slew given a midway repeater: $split"
+}
+
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -155,7 +217,10 @@ foreach pin $signoff_hold_pins {
     insert_buffer -buffer_cell $scan_buffer_cell -load_pins [get_pins $pin] \
         -buffer_name signoff_hold -net_name signoff_hold
 }
-with_held_pins_free {repair_design -slew_margin $eco_slew_margin}
+with_held_pins_free {
+    repair_design -slew_margin $eco_slew_margin
+    split_slow_wires $split_slew $hv_repeater_cell
+}
 legalize_edits
 check_placement -verbose
 global_route -end_incremental
