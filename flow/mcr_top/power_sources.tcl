@@ -1,8 +1,11 @@
 # ----------------------------------------------------------------------------
 # power_sources.tcl  Writes the bump feed points for sign-off
 # ----------------------------------------------------------------------------
-# Each bump feeds the M9 straps of its own net that lie under its pad, at the
-# height of the bump. The points go to a TOML fragment of [power] sources.
+# Each bump feeds the M9 straps of its own net that lie under its pad, along
+# the length of strap that the pad covers: a point at the bump's height and
+# points every 4 um up and down it, up to 2 um short of the pad's edge. One
+# point a strap left the whole of a bump's current to one via stack of the
+# strap. The points go to a TOML fragment of [power] sources.
 source flow/settings/mcr_top.tcl
 read_db $::env(TOP_BUILD)/floorplan/$design.odb
 source flow/mcr_top/bumps.tcl
@@ -35,7 +38,13 @@ foreach net {VDD VSS} {
             foreach strap $straps($net) {
                 lassign $strap centre low high
                 if {abs($centre - $x) <= $bump_pad / 2 && $y >= $low && $y <= $high} {
-                    lappend points [format {["M9", %.3f, %.3f]} $centre $y]
+                    for {set step 0} {$step * 4.0 <= $bump_pad / 2 - 2.0} {incr step} {
+                        foreach along [lsort -unique [list [expr {$y - $step * 4.0}] [expr {$y + $step * 4.0}]]] {
+                            if {$along >= $low && $along <= $high} {
+                                lappend points [format {["M9", %.3f, %.3f]} $centre $along]
+                            }
+                        }
+                    }
                     incr under
                 }
             }
