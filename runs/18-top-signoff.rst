@@ -79,3 +79,50 @@ top's share. Each slice appears in the drop report as one node on M1
 (u_slice6 at 571.1, 63.9 um), where the worst drop stands; whether the
 drop analysis puts a slice's whole current on that one node was not
 examined further.
+
+The fourth attempt, with fourteen jobs, read the same layout with the new
+feed points and ran to its end in 96 minutes (5,730 s for the last check):
+
+::
+
+  PASS  equiv        6 of 6 items passed, 219 s
+  PASS  gatesim      24 of 24 items passed, 676 s
+  PASS  parasitics   3 of 3 items passed, 767 s
+  PASS  electrical   31 of 31 items passed, 795 s
+  PASS  slack        105 of 105 items passed, 799 s
+  PASS  crossings    18 of 18 items passed, 835 s
+  ERROR placement    3 of 4 items passed, 785 s
+          error legal: check_placement gave no verdict; see .../placement/legal.log
+  PASS  mutants      2 of 2 items passed, 1464 s
+  PASS  lvs          7 of 7 items passed, 1649 s
+  FAIL  ir           0 of 2 items passed, 1971 s
+          fail drop/VDD: 4.6614 % (at most 1.8), 32.6 mV at u_slice2 (571.104, 264.417)
+          fail drop/VSS: 4.7103 % (at most 1.8), 33 mV at u_slice4 (110.592, 64.287)
+  PASS  clocks       40 of 40 items passed, 5515 s
+  PASS  sdc          53 of 53 items passed, 5578 s
+  PASS  drc          3 of 3 items passed, 5730 s
+  PASS  levels       1 of 1 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL mcr_top (not signed off): 27 passed; failed: placement, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The legality item's check_placement stopped with ``vector::_M_range_check:
+__n (which is 746) >= this->size() (which is 339)`` and gave no verdict; the
+flow's own check_placement on the same database had reported no error. The
+cause was not examined in this run. The drop fell from 7.17% to 4.66% with
+the feed points along the straps, and stays well over the top's share: the
+grid needs wider M8 and M9 straps.
+
+=================================== ==================
+Figure                              Value
+=================================== ==================
+Setup WNS, every mode (ns)          +0.056
+Hold WNS, every mode (ns)           +0.0005
+Clock latency, SS (ns)              0.681
+Port register skew (ns)             0.026
+Power at TT, workload (mW)          533 (eight slices and the top)
+Static IR drop, VDD / VSS           4.66% / 4.71%
+Synthesized / placed cells          11,402 / 29,688
+Lines / branches covered            99.2% / 99.2%
+Mutants caught, all / control       96.7% / 85%
+DRC violations / LVS                0 / 7 of 7
+=================================== ==================
