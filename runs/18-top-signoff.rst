@@ -26,6 +26,12 @@ to 26 ps at FF. The top's scripts now keep the database's escaped names,
 name port buffers without brackets and give those nets names of their own
 (commit ec2ae3e); the top was built again from the floorplan.
 
+That build placed 26,611 cells, put 972 hold buffers in at the tree
+stage and, after the ECO, read +58 ps of setup at SS and -1.9 ps of hold at
+FF on three header-vector inputs in the flow's own timing; the sign-off
+read hold as met (+0.5 ps). Its clock tree put the top's registers 70 ps
+after the slices' at SS (see the pending clock row).
+
 The second attempt read that top. Parasitics, slack, electrical but one
 item, gate-level runs and power passed; it failed three checks that had
 never run on the top:

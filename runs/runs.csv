@@ -27,3 +27,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 17,2026-12-20,mcr_slice,signoff,0.185,0.000,0.009,0,0,12728,27e10dc,whole sign-off with --record: SIGNOFF PASS (27 checks); RTL checks read the pin's reset; gatesim 24 of 24
 16,2026-12-20,mcr_top,eco,0.108,0.000,0.007,0,0,,a497638,rebuilt top with guarded scan and bus inputs and five scan inputs padded from a partial sign-off; 28899 cells; that sign-off read part-annotated parasitics (run 18)
 18,2026-12-20,mcr_top,signoff,0.056,0.000,0.000,0,0,4141,ae2c18a,whole sign-off with --record: 27 pass; placement (no verdict from check_placement) and IR (4.66% VDD and 4.71% VSS against 1.8%) fail; DRC 0 and LVS 7 of 7
+18,2026-12-20,mcr_top,eco,0.058,0.000,-0.002,0,0,,ae2c18a,top rebuilt with readable names (place 26611 cells; 972 hold buffers at the tree); flow reads hold -1.9 ps at FF on bus inputs that the sign-off read as met; 8 midway repeaters; 29688 cells
