@@ -18,7 +18,7 @@ KLAYOUT      ?= klayout
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
           SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF) \
-          TOP_HOOKS=$(TOP_HOOKS)
+          TOP_HOOKS=$(TOP_HOOKS) OPENROAD=$(OPENROAD)
 
 TOP_COMMON      := flow/settings/mcr_top.tcl flow/mcr_top/libraries.tcl \
                    $(TOP_SDC) $(wildcard constraints/mcr_top/*.tcl) $(wildcard $(SLICE_LIB))
@@ -30,8 +30,9 @@ TOP_TIMED       := $(TOP_COMMON) $(wildcard constraints/mcr_top/*.sdc) $(wildcar
                    $(TOP_HOOKS) flow/mcr_top/timing_setup.tcl flow/mcr_top/clock_report.tcl \
                    flow/mcr_top/regroup.tcl
 TOP_CTS         := $(TOP_TIMED) flow/mcr_top/cts.tcl $(TOP_BUILD)/place/mcr_top.def
-TOP_ROUTE       := $(TOP_TIMED) flow/mcr_top/route.tcl $(TOP_BUILD)/cts/mcr_top.def
-TOP_ECO         := $(TOP_TIMED) flow/mcr_top/eco.tcl flow/mcr_top/eco_clocks.tcl $(TOP_BUILD)/route/mcr_top.def
+TOP_EXTRACT     := flow/mcr_top/extract.tcl flow/mcr_top/rcx.tcl
+TOP_ROUTE       := $(TOP_TIMED) $(TOP_EXTRACT) flow/mcr_top/route.tcl $(TOP_BUILD)/cts/mcr_top.def
+TOP_ECO         := $(TOP_TIMED) $(TOP_EXTRACT) flow/mcr_top/eco.tcl flow/mcr_top/eco_clocks.tcl $(TOP_BUILD)/route/mcr_top.def
 TOP_SOURCES     := flow/mcr_top/power_sources.toml
 
 # Cells and blocks of the merged GDS. The kit has no layout for its memories,

@@ -5,12 +5,11 @@ source flow/settings/mcr_top.tcl
 source flow/mcr_top/libraries.tcl
 source flow/mcr_top/clock_report.tcl
 source flow/mcr_top/timing_setup.tcl
+source flow/mcr_top/extract.tcl
 set ::clock_tree_built 1
 read_timed_design $::env(TOP_BUILD)/route/$design.odb
 file mkdir $::env(TOP_BUILD)/eco
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(TOP_BUILD)/eco/before.spef
-read_spef $::env(TOP_BUILD)/eco/before.spef
+extract_routed $::env(TOP_BUILD)/route/$design.def $::env(TOP_BUILD)/eco/before.spef
 
 set reports $::env(TOP_BUILD)/eco/reports
 file mkdir $reports
@@ -94,6 +93,56 @@ proc guard_pins {guard port_guard cell} {
         }
     }
     return $added
+}
+
+# Register data inputs outside the guarded set, and the slices' data
+# inputs, whose hold on the detailed routes stands under the margin, where
+# setup has the floor in hand at every scene. The statistics unit's counter
+# inputs stood 2 ps over zero after the repair on global routes (top of
+# commit 7ace308), and the detailed routes of their clock trunk took that
+# and more; a slice input from a bus port read -0.5 ps at FF on the
+# detailed routes of the next top.
+proc routed_data_pins {margin setup_floor} {
+    set guarded {}
+    foreach pin [guarded_pins] {
+        dict set guarded [get_full_name $pin] 1
+    }
+    set pins {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set iterms {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                        && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                    lappend iterms $iterm
+                }
+            }
+        } elseif {[$master isSequential]} {
+            set iterms [list [$inst findITerm D]]
+        } else {
+            continue
+        }
+        foreach iterm $iterms {
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "" || [dict exists $guarded [get_full_name $pin]]} {
+                continue
+            }
+            set hold [get_property $pin slack_min]
+            if {$hold eq "INF" || $hold >= $margin} {
+                continue
+            }
+            if {[[$iterm getNet] isDoNotTouch] || [get_property $pin slack_max] <= $setup_floor} {
+                puts "left under the routed margin: [get_full_name $pin], hold [format %.1f $hold] ps"
+                continue
+            }
+            lappend pins $pin
+        }
+    }
+    return $pins
 }
 
 # The sign-off of this ECO's first result (run 16) read five scan inputs
@@ -256,9 +305,8 @@ detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_t
 # again, moving only the new cells. The slices' clock is only reported
 # here: a delay cell would move the hold of every port into or out of the
 # slices after their repair.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/routed.spef
-read_spef $reports/routed.spef
+write_def $reports/routed.def
+extract_routed $reports/routed.def $reports/routed.spef
 set low {}
 foreach pin [guarded_pins] {
     if {[get_property $pin slack_min] < [pin_guard $pin $routed_hold_guard $routed_port_hold_guard]} {
@@ -266,6 +314,9 @@ foreach pin [guarded_pins] {
     }
 }
 puts "pins under [format %.1f $routed_hold_guard] ps of hold ([format %.1f $routed_port_hold_guard] ps from ports) on detailed routes: [llength $low]"
+set data_low [routed_data_pins $routed_data_hold_margin $routed_data_setup_floor]
+puts "other register and slice data inputs under [format %.1f $routed_data_hold_margin] ps of hold on detailed routes: [llength $data_low]"
+lappend low {*}$data_low
 slice_clock_cells [lmap corner $scene_corners {slice_gap $corner}] "on detailed routes"
 if {[llength $low] > 0} {
     set masters {}
@@ -301,7 +352,5 @@ write_def $stage_dir/$design.def
 # ============================================================================
 # Reports
 # ============================================================================
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/$design.spef
-read_spef $stage_dir/$design.spef
+extract_routed $stage_dir/$design.def $stage_dir/$design.spef
 report_timed_design $reports

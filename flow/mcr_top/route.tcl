@@ -5,6 +5,7 @@ source flow/settings/mcr_top.tcl
 source flow/mcr_top/libraries.tcl
 source flow/mcr_top/clock_report.tcl
 source flow/mcr_top/timing_setup.tcl
+source flow/mcr_top/extract.tcl
 set ::clock_tree_built 1
 read_timed_design $::env(TOP_BUILD)/cts/$design.odb
 
@@ -66,7 +67,5 @@ write_def $stage_dir/$design.def
 # ============================================================================
 # Reports
 # ============================================================================
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/$design.spef
-read_spef $stage_dir/$design.spef
+extract_routed $stage_dir/$design.def $stage_dir/$design.spef
 report_timed_design $reports

@@ -204,3 +204,8 @@ set routed_hold_guard 5.0
 set port_hold_guard        30.0
 set routed_port_hold_guard 22.0
 
+# Every other register data input on the detailed routes: hold under this
+# margin (ps) gets one buffer where setup has the floor (ps) in hand
+set routed_data_hold_margin 3.0
+set routed_data_setup_floor 40.0
+
