@@ -890,7 +890,7 @@ The top's placed cells are planned from its structure, as the following
 table shows. The sign-off's size check judges the synthesized netlist
 against its ceiling of 28,000 cells; the placed count is compared against
 this plan. Hold and electrical repair cannot be derived ahead of a layout,
-so their figures are those of the layout of run 25.
+so their figures are those of the layout of run 26.
 
 =========================== ======================================= ========
 Part                        Basis                                   Cells
@@ -901,27 +901,34 @@ Port buffers                One at each port that switches, as the  9,296
 Header-vector repeaters     Three on each of the 601 bus wires      1,803
 Scan buffers and lockups    One behind each chained bus flop, one   1,248
                             latch at each of the 64 segment ends
-Clock tree                  Tree buffers, leaf pads and the trunk   2,387
-Hold repair                 Ports into the slices and scan paths    7,339
+Clock tree                  Tree buffers, leaf pads and the trunk   2,463
+Hold repair                 Ports into the slices and scan paths    9,626
                             of the statistics unit
-Hold guards                 Scan and bus inputs under their guard   1,503
-Electrical repair           Slew, capacitance and long wires        2,855
-Total                                                               37,786
+Hold guards                 Scan and bus inputs under their guard,  1,934
+                            data inputs under 3 ps once routed
+Electrical repair           Slew, capacitance and long wires        2,862
+Total                                                               40,587
 =========================== ======================================= ========
 
 The bus flops' outputs are kept from repair with their repeated spans, so
 each flop that feeds another on a chain drives it through a scan buffer of
 its own, where hold repair can add delay. Without them shift hold between
 neighbours in the bus columns missed by 25 ps. The hold guards are one
-buffer on each scan or bus input whose hold stands under 15 ps after repair,
-because the sign-off read up to 12.6 ps less hold than the flow on such
-inputs (run 16). The first header-vector stage's inputs come straight from
-the bus ports, whose budget the sign-off times without the clock's
-reconvergence credit, and take a guard of 30 ps (run 25). Of the 1,503
-guards, 928 stand on scan inputs of the statistics unit, whose 2,304
-counter flops sit behind 56 clock gates and leaf pads, so that neighbours
-on a chain see different clock arrivals, 511 on the first stage's bus
-inputs and 64 on other scan inputs. Most of the hold repair pads the ports into the
-slices, whose registers see the clock up to 17 ps after the top's at FF,
-and the statistics unit's scan paths.
+buffer on each scan or bus input whose hold stands under 15 ps after repair
+(1,178 in run 26), a first guard set when the flow's extraction read such
+inputs up to 12.6 ps better than the sign-off (run 16). The first
+header-vector stage's inputs come straight from the bus ports, whose budget
+the sign-off times without the clock's reconvergence credit, and take a
+guard of 30 ps (run 25). On the detailed routes, 280 guarded inputs under 5
+ps (22 ps from the ports) and 471 data inputs of the slices under 3 ps take
+one more buffer each, and five scan inputs named by the sign-off of run
+16 take one. The statistics unit's 2,304 counter flops sit
+behind 56 clock gates and leaf pads, so that neighbours on a chain see
+different clock arrivals. Of the 9,626 repair buffers, about 6,190 pad
+inputs of the slices, 2,295 the statistics unit's scan inputs and 831 the
+paths to output port buffers (counted on the final netlist by each
+buffer's last load). The ECO's hold repair, timed on the routed top's
+extraction since run 26, stopped at its buffer limit (7,556 buffers, 7.2
+ps still missed on global routes); the guards and the routed round took
+the rest.
 
