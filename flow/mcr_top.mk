@@ -83,8 +83,11 @@ $(TOP_BUILD)/eco/inputs.sha256: $(TOP_ECO) FORCE
 # ============================================================================
 # Stages
 # ============================================================================
+# Layout sessions wait for each other on a lock: two make runs in one work
+# tree (make views beside make signoff, say) can reach the same stage at
+# once and would write the same files.
 $(TOP_BUILD)/floorplan/mcr_top.odb $(TOP_BUILD)/floorplan/mcr_top.def &: $(TOP_BUILD)/floorplan/inputs.sha256
-	$(TOP_ENV) $(PNR) -exit -threads $(THREADS) -log $(@D)/floorplan.log flow/mcr_top/floorplan.tcl
+	$(TOP_ENV) flock $(TOP_BUILD)/stage.lock $(PNR) -exit -threads $(THREADS) -log $(@D)/floorplan.log flow/mcr_top/floorplan.tcl
 
 $(TOP_SOURCES): $(TOP_BUILD)/floorplan/mcr_top.odb flow/mcr_top/power_sources.tcl
 	$(TOP_ENV) POWER_SOURCES=$(TOP_BUILD)/floorplan/power_sources.toml \
@@ -92,21 +95,21 @@ $(TOP_SOURCES): $(TOP_BUILD)/floorplan/mcr_top.odb flow/mcr_top/power_sources.tc
 	cmp -s $(TOP_BUILD)/floorplan/power_sources.toml $@ && touch $@ || cp $(TOP_BUILD)/floorplan/power_sources.toml $@
 
 $(TOP_BUILD)/place/mcr_top.odb $(TOP_BUILD)/place/mcr_top.def &: $(TOP_BUILD)/place/inputs.sha256
-	$(TOP_ENV) $(PNR) -exit -threads $(THREADS) -log $(@D)/place.log flow/mcr_top/place.tcl
+	$(TOP_ENV) flock $(TOP_BUILD)/stage.lock $(PNR) -exit -threads $(THREADS) -log $(@D)/place.log flow/mcr_top/place.tcl
 
 $(TOP_BUILD)/cts/mcr_top.odb $(TOP_BUILD)/cts/mcr_top.def &: $(TOP_BUILD)/cts/inputs.sha256
-	$(TOP_ENV) $(PNR) -exit -threads $(THREADS) -log $(@D)/cts.log flow/mcr_top/cts.tcl
+	$(TOP_ENV) flock $(TOP_BUILD)/stage.lock $(PNR) -exit -threads $(THREADS) -log $(@D)/cts.log flow/mcr_top/cts.tcl
 
 $(TOP_BUILD)/route/mcr_top.odb $(TOP_BUILD)/route/mcr_top.def &: $(TOP_BUILD)/route/inputs.sha256
-	$(TOP_ENV) $(PNR) -exit -threads $(THREADS) -log $(@D)/route.log flow/mcr_top/route.tcl
+	$(TOP_ENV) flock $(TOP_BUILD)/stage.lock $(PNR) -exit -threads $(THREADS) -log $(@D)/route.log flow/mcr_top/route.tcl
 
 $(TOP_BUILD)/eco/mcr_top.odb $(TOP_BUILD)/eco/mcr_top.def &: $(TOP_BUILD)/eco/inputs.sha256
-	$(TOP_ENV) $(PNR) -exit -threads $(THREADS) -log $(@D)/eco.log flow/mcr_top/eco.tcl
+	$(TOP_ENV) flock $(TOP_BUILD)/stage.lock $(PNR) -exit -threads $(THREADS) -log $(@D)/eco.log flow/mcr_top/eco.tcl
 
 $(TOP_BUILD)/final/mcr_top.odb $(TOP_BUILD)/final/mcr_top.def $(TOP_BUILD)/final/mcr_top.v &: \
         $(TOP_BUILD)/eco/mcr_top.odb flow/mcr_top/final.tcl
 	@mkdir -p $(@D)
-	$(TOP_ENV) FINAL_SOURCE=$< $(PNR) -exit -log $(@D)/final.log flow/mcr_top/final.tcl
+	$(TOP_ENV) FINAL_SOURCE=$< flock $(TOP_BUILD)/stage.lock $(PNR) -exit -log $(@D)/final.log flow/mcr_top/final.tcl
 
 $(TOP_BUILD)/final/mcr_top.gds: $(TOP_BUILD)/final/mcr_top.def flow/mcr_top/gds_merge.py $(wildcard $(SLICE_GDS))
 	$(KLAYOUT) -zz -r flow/mcr_top/gds_merge.py -rd def_file=$< -rd gds_file=$@ \
