@@ -261,18 +261,18 @@ Latency                           SS (ps)   TT (ps)   FF (ps)   Run
 ================================= ========= ========= ========= =============================
 Slice pin to the mean of the      227.6     170.9     139.2     Run 25, slice sign-off
 slice's registers
-Top pin to the mean of all        614.5     Not read  376.7     Run 25 layout, own clock
+Top pin to the mean of all        618.0     Not read  381.5     Run 26 layout, own clock
 62,649 registers                                                report
-Top pin to the top's own          602.8     Not read  362.6     Run 25 layout, own clock
+Top pin to the top's own          609.5     Not read  370.1     Run 26 layout, own clock
 registers (mean)                                                report
-Top pin to each slice's           615.1 to  Not read  377.5 to  Run 25 layout, own clock
-registers (mean)                  616.1               378.4     report
+Top pin to each slice's           615.9 to  Not read  380.1 to  Run 26 layout, own clock
+registers (mean)                  620.2               383.7     report
 ================================= ========= ========= ========= =============================
 
 Each Liberty view gives the slice's insertion delay at its corner as the
 clock-tree-path arcs of core_clk, which is how the top's timing sees the
-slices. The top's port registers stand within 26.6 ps (SS) and 23.6 ps (FF)
-of the block's mean. The chip's clock tree must be balanced to the block's
+slices. The top's port registers stand within 26.9 ps (SS) and 24.2 ps (FF)
+of the block's mean (run 26 layout). The chip's clock tree must be balanced to the block's
 mean register arrival, to which every port budget refers (section 4).
 
 3.3 Reset sequence
