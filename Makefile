@@ -31,7 +31,7 @@ SIGNOFF_ARGS       ?=
 SIGNOFF_JOBS_SLICE ?= $(THREADS)
 SIGNOFF_JOBS_TOP   ?= $(THREADS)
 
-.PHONY: help lock function early signoff signoff-slice signoff-top own-checks ci ci-function-slice ci-function-top ci-flow
+.PHONY: help lock function early signoff layout-top signoff-slice signoff-top own-checks ci ci-function-slice ci-function-top ci-flow
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -87,14 +87,19 @@ ci:
 # then of the top, and the project's own checks. make -k keeps going after a
 # failure, so that one run lists every miss.
 # The slice's layout comes first, because the top's synthesis reads its
-# timing view. The two sign-offs then run side by side, and the own checks,
-# which read their reports, last.
+# timing view. The slice's sign-off then runs beside the top's layout, and
+# the top's sign-off after it: the top counts each slice's power, and judges
+# its levels, from the slice's own report, which must exist by then. The own
+# checks, which read both reports, come last.
 signoff:
 	$(MAKE) final-slice
 	status=0; \
-	$(MAKE) -k -j 2 signoff-slice signoff-top || status=1; \
+	$(MAKE) -k -j 2 signoff-slice layout-top || status=1; \
+	$(MAKE) -k signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+layout-top: synth-top final-top
 
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_ARGS)
