@@ -472,10 +472,11 @@ Level   Static drop              Run
 ======= ======================== ===================================================
 Slice   0.21% VDD (1.45 mV),     Run 25, within its 0.6% (0.29% in run 17)
         0.20% VSS (1.43 mV)
-Top     1.39% VDD (9.7 mV),      Run 25, within its 1.8% (2.02% and 2.08% in run
-        1.55% VSS (10.8 mV)      21, before the M7 cluster of run 23)
-Both    2.20% at 1.25 times      Run 25, (0.21% + 1.55%) x 1.25, within the 3% of
-        full load                the requirement
+Top     1.81% VDD (12.7 mV),     Run 26, over its 1.8%, with each slice at its own
+        1.91% VSS (13.4 mV)      run's 64.04 mW (run 25's 1.39% and 1.55% counted
+                                 no slice load)
+Both    2.65% at 1.25 times      Run 26, (0.21% + 1.91%) x 1.25 by the project's IR
+        full load                budget check, within the 3% of the requirement
 ======= ======================== ===================================================
 
 The top's figure is read with each slice's power drawn at the middle of
@@ -579,23 +580,19 @@ The design is not signed off. The items that stand open are listed, each
 with its figure, in signoff/pending. The following limits apply to the
 hand-off as it stands:
 
-- The slice passed its whole sign-off in run 17. Laid out again with the
-  synchronizer of section 3.3, it passed every check but the record check
-  in run 22, whose recorded figures it moved (setup WNS 0.158 ns against
-  0.185 ns). The top passed all of its sign-off but the static drop and
-  one placement item in run 21.
-- The top's static drop stood over its 1.8% share (2.08% on VSS), though
-  the block was within the 3% of the requirement (run 21, on the grid
-  before the M7 clusters of section 5.1).
-- The top's registers arrived 87.3 ps after the block's mean at SS (30 ps
-  is the target), and hold on the header-vector inputs missed in flat
-  timing (run 21). The top's tree has been balanced against the slices'
-  registers at both corners since, and no recorded run has measured it.
-- Flat timing in run 21 missed setup by 156 ps at SS in shift and capture
-  on the test-mode reset path, with the synchronizer that then let the pin
-  reach the core's registers directly. With the synchronizer of section
-  3.3 the slice's reset bound covers 28 endpoints instead of 3,904
-  (run 22), but no recorded run has timed both levels flat with it.
+- The slice is signed off (run 25: SIGNOFF PASS, and its release run
+  passes). The top passes every check of its whole sign-off but the static
+  drop (run 26): 1.81% on VDD and 1.91% on VSS against its 1.8% share,
+  while the block stays within the requirement's 3% at 1.25 times full
+  load (2.65%).
+- The top's clock report (26.9 ps at SS and 24.2 ps at FF from the block's
+  mean, against 30 ps) and flat timing (hold +5.2 ps at SS and +9.4 ps at
+  FF) pass on run 26's layouts with a few picoseconds in hand. The ECO's
+  estimate of the slices' clock gap after its leaf pads stood about 20 ps
+  off the routed figure at SS.
+- The top is extracted in OpenROAD; the slice still by the router, whose
+  extraction read the top's long clock trunks up to 9.5 ps faster. The
+  slice's sign-off, which extracts on its own, passes with +9 ps of hold.
 - No target builds a Liberty view of the top.
 - The memories have typical-only timing views. Every figure that rests on
   them is an estimate: the slice's Liberty views, the paths through the
