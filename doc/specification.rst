@@ -519,7 +519,9 @@ VSS pairs of M7 straps 2.2 um apart. The other M7 pairs stand at 10.964 um,
 21 to a slice pitch, half a pitch off the centre lines. M7 straps may be at
 most 0.64 um wide, so the cluster stands in for one wide pair (run 23).
 The M8 and M9 straps are 2 um wide, the
-widest that the layers allow, at 6.25 um a net. Power comes from bumps at a
+widest that the layers allow, at 6.25 um a net, which divides the bump
+pitch and keeps the 1 um that the kit's rules ask between straps of that
+width (M8.S.8, M9.S.8). Power comes from bumps at a
 50 um pitch over the whole outline, VDD and VSS interleaved. On the
 911.952 x 328.32 um die that is 18 by 7, or 126 bump sites, 63 for each
 rail. Sign-off takes each bump as feed points along the M9 straps under its
