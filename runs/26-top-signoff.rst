@@ -80,6 +80,16 @@ ps, hold +4.5 ps, 533.6 mW, 904,135 um of wire. Every other check passed,
 the drop is listed in signoff/pending since (commit e12da1e), after the run
 had started, so the run's verdict is FAIL rather than OPEN.
 
+A third whole run, ``make signoff-top SIGNOFF_JOBS_TOP=15`` on commit
+545ffe0 with the drop listed as pending, judged the same layout against
+the record::
+
+  OPEN  ir           0 of 2 items passed, 2513 s
+  PASS  drc          3 of 3 items passed, 4870 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF OPEN mcr_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
 With the slices' load counted, the top's drop stands over its 1.8% share.
 Run 25's figures (1.39% and 1.55%) had no slice load either: its whole run
 started the top's sign-off beside the slice's, so the top's power check

@@ -39,3 +39,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 25,2026-12-21,mcr_top,signoff,0.059,,-0.006,,,,7ace308,whole sign-off with --record: hold -6.4 ps at FF on 338 statistics-unit inputs; IR 1.39% VDD and 1.55% VSS; placement and LVS pass
 26,2026-12-21,mcr_top,eco,0.056,0.000,0.003,0,0,,2d5ac0f,routed top extracted in OpenROAD as the sign-off does: the router's own extraction had read the statistics unit's hold 12 ps better; data inputs under 3 ps padded on detailed routes; 40587 cells
 26,2026-12-21,mcr_top,signoff,0.063,,0.0045,,0,,4e12b65,whole sign-off with --record and each slice at its own run's 64.04 mW: SIGNOFF FAIL on IR alone (1.81% VDD and 1.91% VSS against 1.8%); slack 105 of 105; levels pass
+26,2026-12-21,mcr_top,signoff,0.063,,0.0045,,0,,545ffe0,whole sign-off against the record with the drop pending: SIGNOFF OPEN (29 passed; open: ir); record 17 of 17
