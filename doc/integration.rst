@@ -389,8 +389,8 @@ M6    0.288             5.4 slice,       Straps. The slice's M6 straps are its
                         10.8 top         supply pins.
 M7    0.544             10.964           Top straps in VDD and VSS pairs 0.16 um
                                          apart, half a pitch off each slice's
-                                         centre line, and a cluster of three
-                                         pairs 2.2 um apart on that line, all
+                                         centre line, and a cluster of five
+                                         pairs 1.408 um apart on that line, all
                                          joined to the slices' M6 straps
 M8    2.000             6.25             Mesh over the whole outline
 M9    2.000             6.25             Mesh over the whole outline, bump feed,
@@ -422,9 +422,9 @@ One slice, per M6 supply pin    3.06       4.4          Run 17, over the 21
                                                         pins of run 21
 Top's own cells, workload       19         27           Run 18 less eight
                                                         slices of run 17
-One bump, workload (mean)                  12.1         Run 18, over 63 bumps
-One bump, 1.25 times full load             15.1         Run 18, scaled
-(mean)
+One VDD bump, workload (mean)              12.9         Run 18, over 59 bumps
+One VDD bump, 1.25 times full              16.1         Run 18, scaled
+load (mean)
 =============================== ========== ============ =====================
 
 The workload run of the testbench is full multicast load, so 1.25 times the
@@ -433,15 +433,16 @@ workload is the load at which the requirement bounds the drop.
 5.3 Bumps
 ---------
 
-Power comes from bumps at a pitch of 50 um over the whole outline, in 18
-columns and 7 rows centred on the die. The first bump stands at
-(30.976, 14.160) um. The bump in column i and row j is VDD where i + j is
-even and VSS elsewhere, which gives 63 bumps to each rail. Each bump feeds
-the M9 straps of its own net that lie under its 20 um pad, at points every
-4 um along them up to 2 um short of the pad's edge. The 945 feed points of
-each net, with their coordinates, are the power-source points of the
-hand-off. At the workload the mean feed point carries 0.81 mA (run 18, an
-estimate like those of section 5.2).
+Power comes from bumps at a pitch of 50 um over the whole outline, in 17
+columns and 7 rows. The rows are centred on the die. The columns stand at
+the phase of the pitch that brings the slice centre line farthest from a
+column nearest to one, 15.1 um, so the first bump stands at
+(55.976, 14.160) um. The bump in column i and row j is VSS where i + j is
+even and VDD elsewhere, which gives 60 bumps to VSS and 59 to VDD. Each
+bump feeds the M9 straps of its own net that lie under its 20 um pad, at
+points every 4 um along them up to 2 um short of the pad's edge. The 900
+feed points of VSS and 885 of VDD, with their coordinates, are the
+power-source points of the hand-off.
 
 5.4 IR drop
 -----------
@@ -481,8 +482,8 @@ Both    2.65% at 1.25 times      Run 26, (0.21% + 1.91%) x 1.25 by the project's
 
 The top's figure is read with each slice's power drawn at the middle of
 each of its M6 pins, which lie on the slice's centre line. The cluster of
-three M7 pairs on each centre line (section 5.1) takes that current up to
-M8 and M9.
+five M7 pairs on each centre line (section 5.1) takes that current up to
+M8, which carries it sideways to the bump columns.
 
 6 Test
 ======

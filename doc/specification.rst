@@ -514,17 +514,26 @@ and its supply pins are its M6 straps. The top's rows in the spine have
 followpin rails too. The top adds M7 straps and an M8 and M9 mesh over the
 whole outline, which joins the slices' M6 straps. Sign-off draws each
 slice's current at the middle of each of its M6 pins, which lie on the
-slice's centre line, so each centre line carries a cluster of three VDD and
-VSS pairs of M7 straps 2.2 um apart. The other M7 pairs stand at 10.964 um,
-21 to a slice pitch, half a pitch off the centre lines. M7 straps may be at
-most 0.64 um wide, so the cluster stands in for one wide pair (run 23).
-The M8 and M9 straps are 2 um wide, the
+slice's centre line, so each centre line carries a cluster of five VDD and
+VSS pairs of M7 straps, which abut at the pair gap (1.408 um apart). The
+other M7 pairs stand at 10.964 um, 21 to a slice pitch, half a pitch off
+the centre lines. M7 straps may be at most 0.64 um wide, so the cluster
+stands in for one wide pair. The M8 and M9 straps are 2 um wide, the
 widest that the layers allow, at 6.25 um a net, which divides the bump
 pitch and keeps the 1 um that the kit's rules ask between straps of that
-width (M8.S.8, M9.S.8). Power comes from bumps at a
-50 um pitch over the whole outline, VDD and VSS interleaved. On the
-911.952 x 328.32 um die that is 18 by 7, or 126 bump sites, 63 for each
-rail. Sign-off takes each bump as feed points along the M9 straps under its
+width (M8.S.8, M9.S.8). M8 carries each slice's current sideways from its
+centre line to the bump columns.
+
+Power comes from bumps at a 50 um pitch over the whole outline, VDD and
+VSS interleaved. The rows are centred on the die. The slices' centre lines
+stand 230.256 um apart, which is no multiple of the pitch, so the columns
+take the phase that brings the farthest centre line nearest to a column:
+the outer slices' lines then stand 4.6 um from a column and the middle
+ones 15.1 um, where centred columns left the outer ones 20.4 um away. On
+the 911.952 x 328.32 um die that is 17 columns by 7 rows, or 119 bump
+sites. The bump in the first column and row is VSS, which reads the two
+rails' drops alike (run 27), and gives 60 bumps to VSS and 59 to VDD.
+Sign-off takes each bump as feed points along the M9 straps under its
 20 um pad.
 
 Each active macro draws a budgeted power on top of its Liberty power, as the

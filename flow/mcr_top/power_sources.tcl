@@ -31,7 +31,7 @@ foreach net {VDD VSS} {
     set points {}
     foreach x $bump_columns i [lsearch -all $bump_columns *] {
         foreach y $bump_rows j [lsearch -all $bump_rows *] {
-            if {(($i + $j) % 2 == 0) != ($net eq "VDD")} {
+            if {(($i + $j) % 2 == 0) != ($net eq $bump_first_net)} {
                 continue
             }
             set under 0

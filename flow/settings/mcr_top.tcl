@@ -76,9 +76,11 @@ set grid_straps {
 }
 set pair_gap_m7       0.160
 
-# Pairs in the cluster on each slice's centre line, and their pitch (um)
-set m7_centre_pairs   3
-set m7_centre_pitch   2.200
+# Pairs in the cluster on each slice's centre line, and their pitch (um).
+# The pairs abut at the pair gap. Three pairs 2.2 um apart read 1.61% of
+# drop in the grid estimate, five abutting 1.52%, and seven or nine 1.51%.
+set m7_centre_pairs   5
+set m7_centre_pitch   1.408
 set cut_pitch_m6_m7   0.078
 set cut_pitch_m8_m9   0.114
 
@@ -88,6 +90,10 @@ set supply_layer_rc   {M8 8.4e-3 M9 8.9e-3}
 
 set bump_pitch        50.0
 set bump_pad          20.0
+
+# The rail of the bump in the first column and row. With VDD there the
+# grid estimate read 1.53% on VDD and 1.68% on VSS, with VSS 1.61% and 1.60%.
+set bump_first_net    VSS
 
 # Load of the grid estimate: each slice at its own sign-off power
 set supply_volts      0.70
