@@ -40,13 +40,21 @@ proc add_slice_clock_cells {cells prefix} {
 # ============================================================================
 # Routing moved the register tree's arrivals apart at the slow corner
 # (spread from 53 to 76 ps), so early leaves get delay cells once more. The
-# slices' gap is read before them, and the shift of the registers' mean
-# that the pads bring is taken off it.
-set gaps [lmap corner $scene_corners {slice_gap $corner}]
+# slices' gap is then read with the pads in place, and again after each
+# round of delay cells. A delay cell ahead of the trunk drives the trunk's
+# long first wires and moved the slices 37 ps at SS and 19 ps at FF on the
+# top of commit cd8f641, three times the step that the tree stage reads
+# ahead of the root, so the count is never taken on trust.
 set pad_reference [mean [lmap entry [register_arrivals func_SS] {lindex $entry 1}]]
-set shift [balance_leaves eco_clock_pad]
-set gaps [lmap corner $scene_corners gap $gaps {expr {$gap - [dict get $shift $corner]}}]
-add_slice_clock_cells [slice_clock_cells $gaps "after the pads"] eco
+balance_leaves eco_clock_pad
+for {set round 0} {$round < 3} {incr round} {
+    set gaps  [lmap corner $scene_corners {slice_gap $corner}]
+    set cells [slice_clock_cells $gaps "after the pads, round $round"]
+    if {$cells == 0} {
+        break
+    }
+    add_slice_clock_cells $cells eco$round
+}
 
 # The repairs that follow read the clock on global routes: with the new
 # cells' nets left out of the extracted parasitics, hold repair on the top
