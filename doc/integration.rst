@@ -261,18 +261,18 @@ Latency                           SS (ps)   TT (ps)   FF (ps)   Run
 ================================= ========= ========= ========= =============================
 Slice pin to the mean of the      227.6     170.9     139.2     Run 25, slice sign-off
 slice's registers
-Top pin to the mean of all        618.0     Not read  381.5     Run 26 layout, own clock
+Top pin to the mean of all        622.0     Not read  384.4     Run 27 layout, own clock
 62,649 registers                                                report
-Top pin to the top's own          609.5     Not read  370.1     Run 26 layout, own clock
+Top pin to the top's own          626.6     Not read  380.7     Run 27 layout, own clock
 registers (mean)                                                report
-Top pin to each slice's           615.9 to  Not read  380.1 to  Run 26 layout, own clock
-registers (mean)                  620.2               383.7     report
+Top pin to each slice's           618.4 to  Not read  382.0 to  Run 27 layout, own clock
+registers (mean)                  625.0               387.2     report
 ================================= ========= ========= ========= =============================
 
 Each Liberty view gives the slice's insertion delay at its corner as the
 clock-tree-path arcs of core_clk, which is how the top's timing sees the
-slices. The top's port registers stand within 26.9 ps (SS) and 24.2 ps (FF)
-of the block's mean (run 26 layout). The chip's clock tree must be balanced to the block's
+slices. The top's port registers stand within 18.9 ps (SS) and 16.1 ps (FF)
+of the block's mean (run 27 layout). The chip's clock tree must be balanced to the block's
 mean register arrival, to which every port budget refers (section 4).
 
 3.3 Reset sequence
@@ -473,10 +473,9 @@ Level   Static drop              Run
 ======= ======================== ===================================================
 Slice   0.21% VDD (1.45 mV),     Run 25, within its 0.6% (0.29% in run 17)
         0.20% VSS (1.43 mV)
-Top     1.81% VDD (12.7 mV),     Run 26, over its 1.8%, with each slice at its own
-        1.91% VSS (13.4 mV)      run's 64.04 mW (run 25's 1.39% and 1.55% counted
-                                 no slice load)
-Both    2.65% at 1.25 times      Run 26, (0.21% + 1.91%) x 1.25 by the project's IR
+Top     1.64% VDD (11.4 mV),     Run 27, within its 1.8%, with each slice at its own
+        1.64% VSS (11.5 mV)      run's 64.04 mW
+Both    2.31% at 1.25 times      Run 27, (0.21% + 1.64%) x 1.25 by the project's IR
         full load                budget check, within the 3% of the requirement
 ======= ======================== ===================================================
 
@@ -577,20 +576,16 @@ reset.
 9 Known limits
 ==============
 
-The design is not signed off. The items that stand open are listed, each
-with its figure, in signoff/pending. The following limits apply to the
-hand-off as it stands:
+The following limits apply to the hand-off:
 
-- The slice is signed off (run 25: SIGNOFF PASS, and its release run
-  passes). The top passes every check of its whole sign-off but the static
-  drop (run 26): 1.81% on VDD and 1.91% on VSS against its 1.8% share,
-  while the block stays within the requirement's 3% at 1.25 times full
-  load (2.65%).
-- The top's clock report (26.9 ps at SS and 24.2 ps at FF from the block's
-  mean, against 30 ps) and flat timing (hold +5.2 ps at SS and +9.4 ps at
-  FF) pass on run 26's layouts with a few picoseconds in hand. The ECO's
-  estimate of the slices' clock gap after its leaf pads stood about 20 ps
-  off the routed figure at SS.
+- Both levels are signed off (run 27: SIGNOFF PASS, each with its record,
+  and the release runs of release 1.0). The top's static drop is 1.64% on
+  both rails against its 1.8% share, and the block stands at 2.31% at
+  1.25 times full load, within the requirement's 3%.
+- The top's clock report (18.9 ps at SS and 16.1 ps at FF from the block's
+  mean, against 30 ps) and flat timing (setup +39.0 ps at SS, hold +5.0 ps
+  at SS and +9.6 ps at FF) pass on run 27's layouts. The top's setup at SS
+  stands at +39.4 ps in the sign-off.
 - The top is extracted in OpenROAD; the slice still by the router, whose
   extraction read the top's long clock trunks up to 9.5 ps faster. The
   slice's sign-off, which extracts on its own, passes with +9 ps of hold.

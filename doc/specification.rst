@@ -500,7 +500,10 @@ the same buffer as the slices' trees (BUFx12f), and its early leaves and the
 balance between the two sides are padded with that buffer too. The top is
 balanced against the slices' registers, each slice's insertion delay taken
 from its timing view at each corner, with the mean of the two corners' gaps.
-Hold at the ingress and copy ports, which run from the die's edge straight
+On the routed top the gap is read again after each round of delay cells,
+because a cell ahead of the trunk drives the trunk's long first wires and
+moves the slices two to three times as far as one ahead of the root (run
+27). Hold at the ingress and copy ports, which run from the die's edge straight
 into the slices, is padded in the data path.
 
 6 Power grid and IR drop
