@@ -40,3 +40,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 26,2026-12-21,mcr_top,eco,0.056,0.000,0.003,0,0,,2d5ac0f,routed top extracted in OpenROAD as the sign-off does: the router's own extraction had read the statistics unit's hold 12 ps better; data inputs under 3 ps padded on detailed routes; 40587 cells
 26,2026-12-21,mcr_top,signoff,0.063,,0.0045,,0,,4e12b65,whole sign-off with --record and each slice at its own run's 64.04 mW: SIGNOFF FAIL on IR alone (1.81% VDD and 1.91% VSS against 1.8%); slack 105 of 105; levels pass
 26,2026-12-21,mcr_top,signoff,0.063,,0.0045,,0,,545ffe0,whole sign-off against the record with the drop pending: SIGNOFF OPEN (29 passed; open: ir); record 17 of 17
+27,2026-12-21,mcr_slice,signoff,0.158,0.000,0.009,,0,12697,248367c,rebuilt in an empty build folder: SIGNOFF PASS (29 checks) with the record matched; release run passes (29 checks)
+27,2026-12-21,mcr_top,floorplan,,,,,,,cd8f641,third grid: bump columns at the phase nearest the slices' centre lines with VSS first and five abutting M7 pairs on each line; estimate 1.52% on both rails (1.68% and 1.76%)
+27,2026-12-21,mcr_top,eco,0.039,0.000,0.005,0,0,,b498dc9,ECO reads the slices' clock gap after each round of delay cells (a trunk cell moved them 37 ps at SS): flat clock report 18.9 and 16.1 ps; 38110 cells
+27,2026-12-21,mcr_top,signoff,0.039,,0.0051,,0,,b498dc9,whole sign-off with --record: SIGNOFF PASS (29 checks); IR 1.64% on both rails; release run passes (30 checks)
