@@ -42,5 +42,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 26,2026-12-21,mcr_top,signoff,0.063,,0.0045,,0,,545ffe0,whole sign-off against the record with the drop pending: SIGNOFF OPEN (29 passed; open: ir); record 17 of 17
 27,2026-12-21,mcr_slice,signoff,0.158,0.000,0.009,,0,12697,248367c,rebuilt in an empty build folder: SIGNOFF PASS (29 checks) with the record matched; release run passes (29 checks)
 27,2026-12-21,mcr_top,floorplan,,,,,,,cd8f641,third grid: bump columns at the phase nearest the slices' centre lines with VSS first and five abutting M7 pairs on each line; estimate 1.52% on both rails (1.68% and 1.76%)
+27,2026-12-21,mcr_top,signoff,0.040,,0.005,,,,510ac14,first whole run on the third grid: IR 1.64% on both rails and slack 105 of 105; stopped before routing clocks and DRC because the own clock report read the top's port registers 30.5 ps from the block mean at SS (ECO's trunk cell counted at 12.5 ps); nothing recorded
 27,2026-12-21,mcr_top,eco,0.039,0.000,0.005,0,0,,b498dc9,ECO reads the slices' clock gap after each round of delay cells (a trunk cell moved them 37 ps at SS): flat clock report 18.9 and 16.1 ps; 38110 cells
 27,2026-12-21,mcr_top,signoff,0.039,,0.0051,,0,,b498dc9,whole sign-off with --record: SIGNOFF PASS (29 checks); IR 1.64% on both rails; release run passes (30 checks)
