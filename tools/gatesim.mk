@@ -13,13 +13,16 @@ PYTHON3 ?= python3
 # any saved stage) writes one from that stage's database. No netlist or
 # database is a make prerequisite here, so these runs never start a layout
 # stage: they take what the build folder holds and fail when it is missing.
-GATESIM_DIR    := $(BUILD)/gatesim
+# TOP_LAYOUT names the top's layout folder: release 1.0's by default, that
+# of a functional ECO for its own checks.
+TOP_LAYOUT     ?= $(BUILD)/mcr_top
+GATESIM_DIR    ?= $(BUILD)/gatesim
 GATESIM_STAGE  ?= final
 GATESIM_SLICE  ?= $(BUILD)/mcr_slice/final/mcr_slice.v
-STAGE_DB       := $(BUILD)/mcr_top/$(GATESIM_STAGE)/mcr_top.odb
+STAGE_DB       := $(TOP_LAYOUT)/$(GATESIM_STAGE)/mcr_top.odb
 STAGE_NETLIST  := $(GATESIM_DIR)/$(GATESIM_STAGE)/mcr_top.v
 ifeq ($(GATESIM_STAGE),final)
-GATESIM_TOP    ?= $(BUILD)/mcr_top/final/mcr_top.v
+GATESIM_TOP    ?= $(TOP_LAYOUT)/final/mcr_top.v
 else
 GATESIM_TOP    ?= $(STAGE_NETLIST)
 endif
@@ -76,7 +79,7 @@ endef
 # chain at once in which the bench learns each length and compares every
 # bit. The lengths must match the STIL file and add up to the scan flops of
 # the netlists.
-SCAN_DIR   ?= $(BUILD)/mcr_top/scan
+SCAN_DIR   ?= $(TOP_LAYOUT)/scan
 SCAN_CELLS  = $(GATESIM_DIR)/scan/scan_cells.txt
 
 scan-shift: gatesim-inputs scan-views

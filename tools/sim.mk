@@ -10,7 +10,8 @@ PYTHON3   ?= python3
 # Sources
 # ============================================================================
 BENCH_DIR    := $(BUILD)/bench
-BENCH_RTL    := $(shell $(PYTHON3) -c 'import json; print(" ".join(json.load(open("designs/mcr_top.json"))["files"]))' 2>/dev/null)
+BENCH_DESIGN ?= designs/mcr_top.json
+BENCH_RTL    := $(shell $(PYTHON3) -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))' 2>/dev/null)
 BENCH_MODELS := $(wildcard sim/*.v sim/*.sv)
 BENCH_FILES  := model/mcr_model.sv tb/mcr_tb.sv
 BENCH_PERIOD := 1.176
@@ -27,7 +28,7 @@ VERILATOR_BIN = $(BENCH_DIR)/verilator/obj/mcr_tb
 .PHONY: bench bench-one bench-run bench-sources xprop
 
 bench-sources:
-	@test -n "$(BENCH_RTL)" || { echo "bench: no RTL list read from designs/mcr_top.json"; exit 1; }
+	@test -n "$(BENCH_RTL)" || { echo "bench: no RTL list read from $(BENCH_DESIGN)"; exit 1; }
 	@for file in $(BENCH_RTL) $(BENCH_FILES); do test -f $$file || { echo "bench: $$file missing"; exit 1; }; done
 
 # ============================================================================
@@ -93,7 +94,7 @@ bench: bench-sources $(if $(filter verilator,$(BENCH_SIMS)),$(VERILATOR_BIN))
 # ============================================================================
 # Four-state reset simulation
 # ============================================================================
-XPROP_DIR := $(BENCH_DIR)/xprop
+XPROP_DIR ?= $(BENCH_DIR)/xprop
 
 xprop: bench-sources
 	@mkdir -p $(XPROP_DIR)
