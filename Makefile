@@ -6,6 +6,14 @@ BUILD   ?= build
 SIGNOFF ?= signoff
 THREADS ?= 4
 
+# Release 1.1 is a functional ECO on the routed top of release 1.0
+# (flow/mcr_top_idcode.mk): its patched copy of the RTL, synthesis and layout
+IDCODE_BUILD  ?= $(BUILD)/mcr_top_idcode
+IDCODE_COPY   ?= $(BUILD)/eco/idcode
+IDCODE_DESIGN := designs/mcr_top-idcode.json
+IDCODE_SYNTH  := $(IDCODE_BUILD)/synth
+IDCODE_FINAL  := $(IDCODE_BUILD)/final
+
 .DEFAULT_GOAL := help
 
 # ============================================================================
@@ -18,6 +26,7 @@ THREADS ?= 4
 -include scripts/checks.mk
 -include flow/mcr_slice.mk
 -include flow/mcr_top.mk
+-include flow/mcr_top_idcode.mk
 -include flow/views.mk
 
 # ============================================================================
@@ -31,11 +40,12 @@ SIGNOFF_ARGS       ?=
 SIGNOFF_JOBS_SLICE ?= $(THREADS)
 SIGNOFF_JOBS_TOP   ?= $(THREADS)
 
-.PHONY: help lock function early signoff layout-top signoff-slice signoff-top own-checks ci ci-function-slice ci-function-top ci-flow
+.PHONY: help lock function early signoff layout-top layout-idcode signoff-slice signoff-top signoff-idcode \
+        own-checks own-checks-1.0 ci ci-function-slice ci-function-top ci-flow
 
 help:
 	@echo "make ci        checks that run on every landing"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff   every level from a clean checkout to GDS, the release 1.1 ECO, then sign-off"
 
 lock:
 	$(SIGNOFF) lock
@@ -83,30 +93,50 @@ ci:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Every level from a clean checkout to GDS, the sign-off of the slice and
-# then of the top, and the project's own checks. make -k keeps going after a
-# failure, so that one run lists every miss.
+# Release 1.1 from a clean checkout: both levels of release 1.0 to GDS, the
+# functional ECO on the top's routed database, the slice's sign-off and that
+# of the ECO's configuration, then the project's own checks on the ECO's
+# layout. make -k keeps going after a failure, so that one run lists every
+# miss.
 # The slice's layout comes first, because the top's synthesis reads its
-# timing view. The slice's sign-off then runs beside the top's layout, and
-# the top's sign-off after it: the top counts each slice's power, and judges
-# its levels, from the slice's own report, which must exist by then. The own
-# checks, which read both reports, come last.
+# timing view. The slice's sign-off then runs beside the top's layout and
+# the ECO, and the ECO's sign-off after it: the top counts each slice's
+# power, and judges its levels, from the slice's own report, which must
+# exist by then. The own checks, which read both reports, come last.
 signoff:
 	$(MAKE) final-slice
 	status=0; \
-	$(MAKE) -k -j 2 signoff-slice layout-top || status=1; \
-	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k -j 2 signoff-slice layout-idcode || status=1; \
+	$(MAKE) -k signoff-idcode || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 layout-top: synth-top final-top
 
+layout-idcode: layout-top
+	$(MAKE) eco-idcode
+
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_ARGS)
 
+# Release 1.0's own top sign-off, kept as a target of its own
 signoff-top: synth-top final-top
 	$(SIGNOFF) run signoff/mcr_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS)
 
-own-checks: final-slice final-top
-	$(MAKE) -k xprop check-floorplan-slice scan-map-top scan-shift scan-def-check scan-place \
-	    scan-place-swapped mbist-gates mbist-fault project-checks
+signoff-idcode: layout-idcode
+	$(SIGNOFF) run signoff/mcr_top-idcode.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS)
+
+# The own checks of release 1.1 judge the ECO's layout and netlist, the
+# patched RTL and the ECO's sign-off report, and keep their logs apart from
+# those of release 1.0 (own-checks-1.0).
+OWN_CHECKS = xprop check-floorplan-slice scan-shift scan-def-check scan-place \
+             scan-place-swapped mbist-gates mbist-fault project-checks
+IDCODE_CHECK_VARS = TOP_LAYOUT=$(IDCODE_BUILD) TOP_SIGNOFF=mcr_top-idcode BENCH_DESIGN=$(IDCODE_DESIGN) \
+                    GATESIM_DIR=$(IDCODE_BUILD)/gatesim CHECKS=$(IDCODE_BUILD)/checks \
+                    XPROP_DIR=$(IDCODE_BUILD)/xprop
+
+own-checks: final-slice layout-idcode
+	$(MAKE) -k $(IDCODE_CHECK_VARS) $(OWN_CHECKS) equiv-eco
+
+own-checks-1.0: final-slice final-top
+	$(MAKE) -k scan-map-top $(OWN_CHECKS)

@@ -8,6 +8,11 @@ TCLSH    ?= tclsh
 PYTHON3  ?= python3
 OPENROAD ?= openroad
 
+# The top's layout folder and sign-off run that the checks judge: release
+# 1.0's by default, those of a functional ECO for its own checks
+TOP_LAYOUT  ?= $(BUILD)/mcr_top
+TOP_SIGNOFF ?= mcr_top
+
 .PHONY: project-checks flat-timing clock-report vt-share top-floorplan ir-budget
 
 project-checks:
@@ -33,7 +38,7 @@ endef
 # The top's final netlist, or that of its newest routed stage, linked with
 # the final slice in all eight places. FLAT_TOP_NETLIST with FLAT_TOP_SPEF,
 # FLAT_SLICE_NETLIST and FLAT_SLICE_SPEF replace the inputs.
-FLAT_ENV = CHECK_BUILD=$(BUILD) PNR="$(PNR)" THREADS=$(THREADS)
+FLAT_ENV = CHECK_BUILD=$(BUILD) CHECK_TOP=$(TOP_LAYOUT) PNR="$(PNR)" THREADS=$(THREADS)
 
 flat-timing:
 	$(call run_check,flat-timing,$(FLAT_ENV) CHECK_OUT=$(CHECKS)/flat $(TCLSH) scripts/flat_checks.tcl timing)
@@ -45,7 +50,7 @@ clock-report:
 # Threshold voltage share
 # ============================================================================
 VT_SLICE_NETLIST ?= $(BUILD)/mcr_slice/final/mcr_slice.v
-VT_TOP_NETLIST   ?= $(BUILD)/mcr_top/final/mcr_top.v
+VT_TOP_NETLIST   ?= $(TOP_LAYOUT)/final/mcr_top.v
 
 vt-share:
 	$(call run_check,vt-share,$(TCLSH) scripts/vt_share.tcl $(VT_SLICE_NETLIST) $(VT_TOP_NETLIST))
@@ -54,7 +59,7 @@ vt-share:
 # Top floorplan
 # ============================================================================
 # The final layout once there is one, else the placed one
-FLOORPLAN_DEF ?= $(firstword $(wildcard $(BUILD)/mcr_top/final/mcr_top.def) $(BUILD)/mcr_top/place/mcr_top.def)
+FLOORPLAN_DEF ?= $(firstword $(wildcard $(TOP_LAYOUT)/final/mcr_top.def) $(TOP_LAYOUT)/place/mcr_top.def)
 FLOORPLAN_LEF ?= $(BUILD)/mcr_slice/views/mcr_slice.lef
 
 top-floorplan:
@@ -64,7 +69,7 @@ top-floorplan:
 # ============================================================================
 # IR budget
 # ============================================================================
-IR_REPORTS ?= $(BUILD)/signoff/mcr_slice/report.json $(BUILD)/signoff/mcr_top/report.json
+IR_REPORTS ?= $(BUILD)/signoff/mcr_slice/report.json $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json
 
 ir-budget:
 	$(call run_check,ir-budget,$(PYTHON3) scripts/ir_budget.py $(IR_REPORTS))

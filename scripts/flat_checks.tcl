@@ -4,6 +4,11 @@
 # tclsh scripts/flat_checks.tcl timing|clock
 lassign $argv check
 set build   $::env(CHECK_BUILD)
+# The top's layout folder: release 1.0's, or that of a functional ECO
+set top_dir $build/mcr_top
+if {[info exists ::env(CHECK_TOP)] && $::env(CHECK_TOP) ne ""} {
+    set top_dir $::env(CHECK_TOP)
+}
 set out     $::env(CHECK_OUT)
 set tool    $::env(PNR)
 set threads $::env(THREADS)
@@ -57,28 +62,28 @@ proc snapshot {sources body} {
 # writes no parasitics, so it takes those of the ECO stage that it was
 # saved from.
 proc pick_top {} {
-    global build
+    global build top_dir
     if {[info exists ::env(FLAT_TOP_NETLIST)] && [info exists ::env(FLAT_TOP_SPEF)]} {
         note "top: $::env(FLAT_TOP_NETLIST) with $::env(FLAT_TOP_SPEF), as given"
         return [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) {}]
     }
     set saved {}
     foreach stage {final eco route} {
-        set db $build/mcr_top/$stage/mcr_top.odb
+        set db $top_dir/$stage/mcr_top.odb
         if {[file exists $db]} {
             lappend saved [list $stage [file mtime $db]]
         }
     }
     if {[llength $saved] == 0} {
-        error "the top has no routed stage under $build/mcr_top"
+        error "the top has no routed stage under $top_dir"
     }
     set stage [lindex [lsort -integer -decreasing -index 1 $saved] 0 0]
-    set dir   $build/mcr_top/$stage
+    set dir   $top_dir/$stage
     set db    $dir/mcr_top.odb
 
     set spef $dir/mcr_top.spef
     if {$stage eq "final" && ![file exists $spef]} {
-        set spef $build/mcr_top/eco/mcr_top.spef
+        set spef $top_dir/eco/mcr_top.spef
         if {[file exists $spef] && [file mtime $spef] > [file mtime $db]} {
             error "$spef is newer than the final database, so it may not be its source"
         }

@@ -11,7 +11,8 @@ PYTHON3 ?= python3
 # as cycles for the shift bench, and the slice's chains as DEF. The netlists
 # are read as they stand and are no prerequisites, so that no layout stage
 # is started from here.
-SCAN_DIR   ?= $(BUILD)/mcr_top/scan
+TOP_LAYOUT ?= $(BUILD)/mcr_top
+SCAN_DIR   ?= $(TOP_LAYOUT)/scan
 SCAN_TOP   ?= $(GATESIM_TOP)
 SCAN_SLICE ?= $(GATESIM_SLICE)
 SCAN_MAP   ?= $(SCAN_DIR)/cells.tsv
