@@ -9,7 +9,9 @@ Annaba-MCR integration notes
 ---------
 
 Annaba-MCR is handed to chip integration as one hardened block, mcr_top,
-which contains eight placements of the hardened slice mcr_slice. ``make
+which contains eight placements of the hardened slice mcr_slice. The
+current release is 1.1, whose top is release 1.0's routed top with a
+functional ECO (section 1.3), and whose slice is release 1.0's. ``make
 views`` builds every view of both levels from a clean checkout into
 build/views/, which is not part of the repository, and writes
 build/views/MANIFEST.txt with each file's level, corner or mode and the
@@ -38,11 +40,11 @@ Slice SDC      mcr_slice/mcr_slice_func.sdc     func       views, flow/views/sli
 Slice SDC      mcr_slice/mcr_slice_shift.sdc    shift      views, flow/views/slice_sdc.tcl
 Slice SDC      mcr_slice/mcr_slice_capture.sdc  capture    views, flow/views/slice_sdc.tcl
 Slice SDC      mcr_slice/mcr_slice_mbist.sdc    mbist      views, flow/views/slice_sdc.tcl
-Top GDS, with  mcr_top/mcr_top.gds              All        final-top,
+Top GDS, with  mcr_top/mcr_top.gds              All        eco-idcode,
 eight slices                                               flow/mcr_top/gds_merge.py
 Top LEF        mcr_top/mcr_top.lef              All        views, flow/views/top_lef.tcl
-Top netlist,   mcr_top/mcr_top.v                All        final-top, flow/mcr_top/final.tcl
-with scan
+Top netlist,   mcr_top/mcr_top.v                All        eco-idcode,
+with scan                                                  flow/mcr_top/eco_idcode.tcl
 Top SPEF       mcr_top/mcr_top.spef             SS and FF  views, flow/views/top_spef.tcl
 Top SDC        mcr_top/mcr_top_func.sdc         func       views, flow/views/top_sdc.tcl
 Top SDC        mcr_top/mcr_top_shift.sdc        shift      views, flow/views/top_sdc.tcl
@@ -52,16 +54,18 @@ Top SDC        mcr_top/mcr_top_jtag.sdc         jtag       views, flow/views/top
 ============== ================================ ========== ==================================
 
 The views target depends on the final databases of both levels
-(final-slice, abstract-slice and final-top), so it builds the layouts only
-where they are missing or out of date. Two more sets of items belong to the
+(final-slice, abstract-slice, final-top and the ECO stage eco-idcode), so
+it builds the layouts only where they are missing or out of date.
+``make views VIEW_TOP_LAYOUT=build/mcr_top`` writes release 1.0's top views
+in their place. Two more sets of items belong to the
 hand-off and are built or kept elsewhere, as the following table shows.
 
 =================== ======================================== ==============================
 Item                File                                     Step
 =================== ======================================== ==============================
-Scan views          build/mcr_top/scan/ (chain list, scan-   scan-views, scripts/scan.mk
-                    cell map, STIL, the slice's DEF scan
-                    chains)
+Scan views          build/mcr_top_idcode/scan/ (chain list,  views-scan, scripts/scan.mk
+                    scan-cell map, STIL, the slice's DEF
+                    scan chains)
 Power-source points flow/mcr_top/power_sources.toml,         floorplan-top,
                     committed                                flow/mcr_top/power_sources.tcl
 =================== ======================================== ==============================
@@ -114,6 +118,43 @@ procedure chose on this layout. Before a view is accepted, its flat copy is
 read back and must give every scene (each mode at SS and FF) the same worst
 and total negative slack as the sources, and must be written again
 unchanged. After any change of layout the views must be built again.
+
+1.3 Release 1.1
+---------------
+
+Release 1.1 changes the version in the identification code from 1 to 2
+(0x2A3C5001) and nothing else of the function (Annaba-MCR ports and
+registers, section 11.1). It is made as a functional ECO on release 1.0's
+final routed top, so release 1.0's RTL and layout scripts stay as they were
+released. The change is a patch (eco/idcode.patch) that make applies to a
+copy of the RTL and the bench under build/eco/idcode/. ``make signoff``
+builds release 1.0 at both levels from a clean checkout and then the ECO.
+
+Synthesis of the patched copy changes the next state of exactly two
+registers, bits 28 and 29 of the TAP's data shift register, whose capture
+of the IDCODE register exchange values. A change on metal alone was looked
+for first and is not possible. No net of release 1.0 carries either new
+next state or its complement, and release 1.0 carries no spare cells. The
+two bits' own capture gates, rewired to each other's bit, would still lack
+two inversions that no cell of the layout drives. The ECO therefore changes
+all layers and adds the two cells listed in the following table next to the
+TAP's logic.
+
+================ =================== =========================================
+Instance         Cell                Function
+================ =================== =========================================
+eco_idcode_tielo TIELOx1_ASAP7_75t_R Holds the IDCODE input of bit 28's
+                                     capture gate low, 1.8 um from that gate
+eco_idcode_or    OR2x2_ASAP7_75t_R   Adds the IDCODE capture term to bit 29's
+                                     next state, 5.3 um from its register
+================ =================== =========================================
+
+Each new cell takes the site of a decap cell, and the rest of that site is
+filled again. No start cell moves or is removed, and only the four nets
+whose pins changed were routed again. The pins, their order, the outline,
+the clock tree and every start cell's place equal release 1.0's, so the
+LEF, the port budgets and the slice's views of release 1.0 serve release
+1.1 unchanged. The GDS, the netlist and the SPEF are release 1.1's own.
 
 2 Outline and pins
 ==================

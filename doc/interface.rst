@@ -376,8 +376,22 @@ Code     Name        DR bits  Data register
 ======== =========== ======== =================================================
 
 Bit 0 of each data register is the bit nearest tdo. The identification code
-is 0x1A3C5001: version 1, part number 0xA3C5, manufacturer identity 0 until
-the integrator assigns one, and bit 0 set.
+holds the version in bits 31:28, the part number 0xA3C5 in bits 27:12, the
+manufacturer identity in bits 11:1 (0 until the integrator assigns one), and
+bit 0 set. Each release has its own version, as the following table gives.
+
+======== ============ ============================================
+Version  Release      Identification code
+======== ============ ============================================
+1        1.0          0x1A3C5001
+2        1.1          0x2A3C5001
+======== ============ ============================================
+
+Release 1.1 has the same function, ports and timing as release 1.0, and
+differs only in the version. A tester or driver tells them apart by the
+identification code: after a TAP reset it shifts 32 bits out of the IDCODE
+register (Capture-DR, then Shift-DR), and bits 31:28 give the version.
+Nothing else that the block presents differs between the two.
 
 11.2 Crossings
 --------------

@@ -2,6 +2,12 @@
 # views.mk  Hand-off views of the slice and the top
 # ----------------------------------------------------------------------------
 VIEWS_BUILD  := $(BUILD)/views
+
+# The top's views come from the layout of the current release, 1.1: the
+# functional ECO on 1.0's routed top. VIEW_TOP_LAYOUT=$(TOP_BUILD) writes
+# 1.0's.
+VIEW_TOP_LAYOUT ?= $(IDCODE_BUILD)
+VIEW_TOP_FINAL  := $(VIEW_TOP_LAYOUT)/final
 SLICE_VIEWS  := $(VIEWS_BUILD)/mcr_slice
 TOP_VIEWS    := $(VIEWS_BUILD)/mcr_top
 VIEWS_LOGS   := $(VIEWS_BUILD)/logs
@@ -17,9 +23,33 @@ TOP_VIEW_FILES   := $(addprefix $(TOP_VIEWS)/, \
                       mcr_top.gds mcr_top.lef mcr_top.v mcr_top.spef \
                       $(foreach mode,$(TOP_MODES),mcr_top_$(mode).sdc))
 
-.PHONY: views views-slice views-top
+ifeq ($(VIEW_TOP_LAYOUT),$(IDCODE_BUILD))
+VIEW_TOP_STEP   := eco-idcode
+VIEW_TOP_SCRIPT := flow/mcr_top/eco_idcode.tcl
+VIEW_RELEASE    := 1.1
+else
+VIEW_TOP_STEP   := final-top
+VIEW_TOP_SCRIPT := flow/mcr_top/final.tcl
+VIEW_RELEASE    := 1.0
+endif
 
-views: $(VIEWS_BUILD)/MANIFEST.txt
+.PHONY: views views-slice views-top views-scan
+
+# The scan chain definition and the scan-cell map are traced again from the
+# release's netlists, and compared with those of release 1.0: they differ
+# only where a scan cell moved or changed, beside the netlist that they name.
+views: $(VIEWS_BUILD)/MANIFEST.txt views-scan
+
+views-scan:
+	$(MAKE) --no-print-directory scan-views TOP_LAYOUT=$(VIEW_TOP_LAYOUT) GATESIM_TOP=$(VIEW_TOP_FINAL)/mcr_top.v
+ifeq ($(VIEW_TOP_LAYOUT),$(IDCODE_BUILD))
+	$(MAKE) --no-print-directory scan-views TOP_LAYOUT=$(TOP_BUILD) GATESIM_TOP=$(TOP_BUILD)/final/mcr_top.v
+	@for file in chains.json cells.tsv mcr_top.stil mcr_slice_scan.def; do \
+	  if diff -q <(grep -v 'final/mcr_top\.v' $(TOP_BUILD)/scan/$$file) \
+	             <(grep -v 'final/mcr_top\.v' $(VIEW_TOP_LAYOUT)/scan/$$file) > /dev/null; then \
+	    echo "views: scan $$file of release 1.1 equals release 1.0's but for the netlist it names"; \
+	  else echo "views: scan $$file of release 1.1 differs from release 1.0's"; fi; done
+endif
 views-slice: $(SLICE_VIEW_FILES)
 views-top: $(TOP_VIEW_FILES)
 
@@ -56,22 +86,22 @@ $(foreach mode,$(SLICE_MODES),$(SLICE_VIEWS)/mcr_slice_$(mode).sdc) &: \
 # ============================================================================
 # Top
 # ============================================================================
-$(TOP_VIEWS)/mcr_top.gds: $(TOP_BUILD)/final/mcr_top.gds
+$(TOP_VIEWS)/mcr_top.gds: $(VIEW_TOP_FINAL)/mcr_top.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_VIEWS)/mcr_top.v: $(TOP_BUILD)/final/mcr_top.v
+$(TOP_VIEWS)/mcr_top.v: $(VIEW_TOP_FINAL)/mcr_top.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The final stage writes no parasitics, so they are extracted again from its
-# database with the rules of the ECO's extraction
-$(TOP_VIEWS)/mcr_top.spef: $(TOP_BUILD)/final/mcr_top.odb flow/views/top_spef.tcl
+# Parasitics are extracted again from the final database, with the rules of
+# the ECO stages' extraction
+$(TOP_VIEWS)/mcr_top.spef: $(VIEW_TOP_FINAL)/mcr_top.odb flow/views/top_spef.tcl
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	VIEW_DB=$< VIEW_SPEF=$@ $(PNR) -exit flow/views/top_spef.tcl \
 	    > $(VIEWS_LOGS)/top_spef.log 2>&1 || { tail -n 30 $(VIEWS_LOGS)/top_spef.log; exit 1; }
 
-$(TOP_VIEWS)/mcr_top.lef: $(TOP_BUILD)/final/mcr_top.odb flow/views/top_lef.tcl
+$(TOP_VIEWS)/mcr_top.lef: $(VIEW_TOP_FINAL)/mcr_top.odb flow/views/top_lef.tcl
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	VIEW_DB=$< VIEW_LEF=$@ $(PNR) -exit flow/views/top_lef.tcl \
 	    > $(VIEWS_LOGS)/top_lef.log 2>&1 || { tail -n 30 $(VIEWS_LOGS)/top_lef.log; exit 1; }
@@ -80,11 +110,11 @@ $(TOP_VIEWS)/mcr_top.lef: $(TOP_BUILD)/final/mcr_top.odb flow/views/top_lef.tcl
 # The top's timed stages read the slice's SS and FF views, so these
 # constraints are read against the same views
 $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/mcr_top_$(mode).sdc) &: \
-        $(TOP_BUILD)/final/mcr_top.odb $(SLICE_LIB) $(SLICE_LIB_FF) \
+        $(VIEW_TOP_FINAL)/mcr_top.odb $(SLICE_LIB) $(SLICE_LIB_FF) \
         $(TOP_HOOKS) flow/settings/mcr_top.tcl flow/mcr_top/libraries.tcl flow/mcr_top/timing_setup.tcl \
         flow/views/top_sdc.tcl flow/views/compare.tcl $(wildcard constraints/mcr_top/*)
 	@mkdir -p $(TOP_VIEWS) $(VIEWS_LOGS)
-	$(TOP_ENV) VIEW_DB=$(TOP_BUILD)/final/mcr_top.odb VIEW_DIR=$(TOP_VIEWS) \
+	$(TOP_ENV) VIEW_DB=$(VIEW_TOP_FINAL)/mcr_top.odb VIEW_DIR=$(TOP_VIEWS) \
 	    $(PNR) -exit flow/views/top_sdc.tcl \
 	    > $(VIEWS_LOGS)/top_sdc.log 2>&1 || { tail -n 30 $(VIEWS_LOGS)/top_sdc.log; exit 1; }
 	@grep -h "^sdc" $(VIEWS_LOGS)/top_sdc.log
@@ -101,16 +131,17 @@ endef
 
 $(VIEWS_BUILD)/MANIFEST.txt: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 	@rm -f $@.new
-	@printf '%-32s %-10s %-8s %s\n' File Level Corner Step > $@.new
+	@printf 'Release %s\n' $(VIEW_RELEASE) > $@.new
+	@printf '%-32s %-10s %-8s %s\n' File Level Corner Step >> $@.new
 	$(call manifest_line,mcr_slice/mcr_slice.gds,mcr_slice,all,final-slice: flow/mcr_slice/gds.py)
 	$(call manifest_line,mcr_slice/mcr_slice.lef,mcr_slice,all,abstract-slice: flow/mcr_slice/abstract.tcl)
 	$(foreach corner,$(LIB_CORNERS),$(call manifest_line,mcr_slice/mcr_slice_$(lastword $(subst :, ,$(corner))).lib,mcr_slice,$(firstword $(subst :, ,$(corner))),abstract-slice: flow/mcr_slice/abstract.tcl))
 	$(call manifest_line,mcr_slice/mcr_slice.v,mcr_slice,all,final-slice: flow/mcr_slice/final.tcl)
 	$(call manifest_line,mcr_slice/mcr_slice.spef,mcr_slice,SS FF,final-slice: flow/mcr_slice/final.tcl)
 	$(foreach mode,$(SLICE_MODES),$(call manifest_line,mcr_slice/mcr_slice_$(mode).sdc,mcr_slice,$(mode),views: flow/views/slice_sdc.tcl))
-	$(call manifest_line,mcr_top/mcr_top.gds,mcr_top,all,final-top: flow/mcr_top/gds_merge.py)
+	$(call manifest_line,mcr_top/mcr_top.gds,mcr_top,all,$(VIEW_TOP_STEP): flow/mcr_top/gds_merge.py)
 	$(call manifest_line,mcr_top/mcr_top.lef,mcr_top,all,views: flow/views/top_lef.tcl)
-	$(call manifest_line,mcr_top/mcr_top.v,mcr_top,all,final-top: flow/mcr_top/final.tcl)
+	$(call manifest_line,mcr_top/mcr_top.v,mcr_top,all,$(VIEW_TOP_STEP): $(VIEW_TOP_SCRIPT))
 	$(call manifest_line,mcr_top/mcr_top.spef,mcr_top,SS FF,views: flow/views/top_spef.tcl)
 	$(foreach mode,$(TOP_MODES),$(call manifest_line,mcr_top/mcr_top_$(mode).sdc,mcr_top,$(mode),views: flow/views/top_sdc.tcl))
 	@mv $@.new $@

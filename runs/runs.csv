@@ -1,4 +1,4 @@
-run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_and_memory_area_um2,commit,note
 00,2026-12-20,mcr_slice,synthesis,-0.015,-0.090,,,,11471,1241340,29818 cells; estimate meets by 10 ps
 00,2026-12-20,mcr_top,synthesis,0.008,0,,,,,1241340,11813 own cells
 01,2026-12-20,mcr_slice,cts,0.100,0.000,0.010,,,12852,5dfee29,skew bound 30 and memory clocks on leaf nets: 1980 hold buffers; scripts before that commit
