@@ -54,7 +54,7 @@ $(TOP_SYNTH)/mcr_top.v: tools/synth.tcl designs/mcr_top.json $(RTL_FILES) $(wild
 # The patched copy of a functional ECO (flow/mcr_top_idcode.mk) is
 # synthesized as the top is, from its own description of the design.
 $(IDCODE_SYNTH)/mcr_top.v: export SYNTH_DESIGN = $(IDCODE_DESIGN)
-$(IDCODE_SYNTH)/mcr_top.v: tools/synth.tcl tools/design_files.tcl $(IDCODE_DESIGN) $(IDCODE_COPY)/patched.sha256 \
+$(IDCODE_SYNTH)/mcr_top.v: tools/synth.tcl tools/design_files.tcl $(IDCODE_DESIGN) $(IDCODE_COPY)/rtl.sha256 \
         $(wildcard constraints/mcr_top/*)
 	$(call synthesize,mcr_top)
 
