@@ -136,7 +136,7 @@ IDCODE_CHECK_VARS = TOP_LAYOUT=$(IDCODE_BUILD) TOP_SIGNOFF=mcr_top-idcode BENCH_
                     XPROP_DIR=$(IDCODE_BUILD)/xprop
 
 own-checks: final-slice layout-idcode
-	$(MAKE) -k $(IDCODE_CHECK_VARS) $(OWN_CHECKS) equiv-eco
+	$(MAKE) -k $(IDCODE_CHECK_VARS) $(OWN_CHECKS) idcode-versions equiv-eco
 
 own-checks-1.0: final-slice final-top
 	$(MAKE) -k scan-map-top $(OWN_CHECKS)

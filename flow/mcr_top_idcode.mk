@@ -14,26 +14,33 @@ IDCODE_SIGNOFF := mcr_top-idcode
 IDCODE_ENV = $(TOP_ENV) ECO_START_DB=$(TOP_BUILD)/final/mcr_top.odb \
           ECO_START_DEF=$(TOP_BUILD)/final/mcr_top.def ECO_BUILD=$(IDCODE_FINAL)
 
-IDCODE_INPUTS := $(TOP_TIMED) $(TOP_EXTRACT) flow/mcr_top/eco_idcode.tcl \
-              $(TOP_BUILD)/final/mcr_top.odb $(TOP_BUILD)/final/mcr_top.def
+IDCODE_INPUTS := $(TOP_TIMED) $(TOP_EXTRACT) flow/mcr_top/eco_idcode.tcl scripts/eco_logic.py \
+                 $(TOP_BUILD)/final/mcr_top.odb $(TOP_BUILD)/final/mcr_top.def \
+                 $(TOP_SYNTH)/mcr_top.v $(IDCODE_SYNTH)/mcr_top.v
 
 .PHONY: eco-copy eco-idcode eco-logic
 
 # ============================================================================
 # Patched copy
 # ============================================================================
-# The copy is made again whenever the patch, the RTL or the bench changes;
-# its files keep their content otherwise, so synthesis of the copy reruns
-# only when the patched sources differ.
-eco-copy: $(IDCODE_COPY)/patched.sha256
+# The copy is made again whenever the patch, the RTL or the bench changes.
+# Its key files, one for the RTL and one for the bench, are rewritten only
+# when their content differs, so a change of the bench alone never starts
+# synthesis of the copy.
+eco-copy: $(IDCODE_COPY)/rtl.sha256
 
-$(IDCODE_COPY)/patched.sha256: $(IDCODE_PATCH) $(RTL_FILES) tb/mcr_tb.sv FORCE
+$(IDCODE_COPY)/rtl.sha256: $(IDCODE_PATCH) $(RTL_FILES) tb/mcr_tb.sv FORCE
 	@rm -rf $(IDCODE_COPY).new && mkdir -p $(IDCODE_COPY).new
 	@cp -r rtl tb $(IDCODE_COPY).new/
 	@patch -s -p1 -d $(IDCODE_COPY).new < $(IDCODE_PATCH) || { echo "eco: $(IDCODE_PATCH) does not apply"; exit 1; }
-	@cd $(IDCODE_COPY).new && sha256sum rtl/*.sv tb/*.sv > patched.sha256
-	@if cmp -s $(IDCODE_COPY).new/patched.sha256 $@; then rm -rf $(IDCODE_COPY).new; \
-	 else rm -rf $(IDCODE_COPY) && mv $(IDCODE_COPY).new $(IDCODE_COPY) && echo "eco: patched copy made in $(IDCODE_COPY)"; fi
+	@mkdir -p $(IDCODE_COPY)
+	@for part in rtl tb; do \
+	  (cd $(IDCODE_COPY).new && sha256sum $$part/*.sv) > $(IDCODE_COPY).new/$$part.sha256; \
+	  if ! cmp -s $(IDCODE_COPY).new/$$part.sha256 $(IDCODE_COPY)/$$part.sha256; then \
+	    rm -rf $(IDCODE_COPY)/$$part && mv $(IDCODE_COPY).new/$$part $(IDCODE_COPY)/$$part && \
+	    mv $(IDCODE_COPY).new/$$part.sha256 $(IDCODE_COPY)/$$part.sha256 && \
+	    echo "eco: patched $$part copied to $(IDCODE_COPY)/$$part"; fi; done
+	@rm -rf $(IDCODE_COPY).new
 
 # ============================================================================
 # ECO stage
@@ -44,8 +51,11 @@ $(IDCODE_FINAL)/inputs.sha256: $(IDCODE_INPUTS) FORCE
 # The stage compares next states before and after: synthesis of the copy
 # must change the registers that the patch names and no others, and the
 # ECO's netlist must match the synthesized copy in every register.
+# The stage's key holds the content of every input, the netlists of both
+# synthesis runs included, so a synthesis run that writes the same netlist
+# again starts nothing.
 $(IDCODE_FINAL)/mcr_top.odb $(IDCODE_FINAL)/mcr_top.def $(IDCODE_FINAL)/mcr_top.v $(IDCODE_FINAL)/mcr_top.spef &: \
-        $(IDCODE_FINAL)/inputs.sha256 $(IDCODE_SYNTH)/mcr_top.v scripts/eco_logic.py
+        $(IDCODE_FINAL)/inputs.sha256
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_logic.py diff $(TOP_BUILD)/synth/mcr_top.v $(IDCODE_SYNTH)/mcr_top.v > $(@D)/changed.txt
 	@cat $(@D)/changed.txt
