@@ -77,11 +77,12 @@ doc/layout_slice.png: $(BUILD)/mcr_slice/final/mcr_slice.def flow/mcr_slice/pict
 	    $(OPENROAD) -exit flow/mcr_slice/picture.tcl > $(BUILD)/mcr_slice/final/readme_picture.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/mcr_slice/final/readme_picture.log; exit 1; }
 
-# The README's picture of the routed top, the slices as blocks
-doc/layout_top.png: $(BUILD)/mcr_top/final/mcr_top.def flow/mcr_top/picture.tcl
+# The README's picture of the routed top of the current release (1.1, the
+# ECO's layout), the slices as blocks
+doc/layout_top.png: $(IDCODE_FINAL)/mcr_top.def flow/mcr_top/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_splash flow/mcr_top/picture.tcl > $(BUILD)/mcr_top/final/readme_picture.log 2>&1 \
-	    || { tail -n 20 $(BUILD)/mcr_top/final/readme_picture.log; exit 1; }
+	    $(OPENROAD) -exit -no_splash flow/mcr_top/picture.tcl > $(IDCODE_FINAL)/readme_picture.log 2>&1 \
+	    || { tail -n 20 $(IDCODE_FINAL)/readme_picture.log; exit 1; }
 
 early:
 	$(SIGNOFF) run signoff/mcr_slice.toml --early $(BUILD)/mcr_slice/place/mcr_slice.def --out $(BUILD)/signoff/mcr_slice.early

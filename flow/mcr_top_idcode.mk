@@ -79,9 +79,3 @@ eco-idcode: $(IDCODE_FINAL)/mcr_top.def $(IDCODE_FINAL)/mcr_top.gds
 # What synthesis of the patched copy changes, against that of 1.0
 eco-logic: $(IDCODE_SYNTH)/mcr_top.v $(TOP_SYNTH)/mcr_top.v
 	$(PYTHON) scripts/eco_logic.py diff $(TOP_SYNTH)/mcr_top.v $(IDCODE_SYNTH)/mcr_top.v
-
-# The README's picture of the routed top of release 1.1
-doc/layout_top_idcode.png: $(IDCODE_FINAL)/mcr_top.def flow/mcr_top/picture.tcl
-	$(TOP_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_splash flow/mcr_top/picture.tcl > $(IDCODE_FINAL)/readme_picture.log 2>&1 \
-	    || { tail -n 20 $(IDCODE_FINAL)/readme_picture.log; exit 1; }

@@ -100,6 +100,9 @@ proc report_eco_paths {label file} {
             continue
         }
         foreach delay {max min} {
+            set channel [open $file a]
+            puts $channel "\n==== scene $name, [dict get {max setup min hold} $delay]\n"
+            close $channel
             report_checks -path_delay $delay -scenes $name -to [get_pins $::eco_endpoints] \
                 -group_path_count 4 -endpoint_path_count 2 -fields {slew cap fanout} \
                 -digits 1 >> $file
