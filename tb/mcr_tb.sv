@@ -194,6 +194,10 @@ package mcr_tb_pkg;
     // Second workload phase, from the packet with this serial number
     int       phase_serial [SLICES];
 
+    // Ingress trace of a window, one character a cycle
+    bit       edge_watch = 0;
+    string    edge_trace [SLICES];
+
     // MBIST
     bit       sop_blocked = 0;
 
@@ -416,6 +420,10 @@ package mcr_tb_pkg;
     // -------------------------------------------------------------------------
     function void ingress_accept(int s);
       cell_t item;
+      // the edge just passed: T cell taken, r ready and no cell offered,
+      // w cell offered and ready low, . neither
+      if (edge_watch)
+        edge_trace[s] = {edge_trace[s], ing_ready_seen[s] ? (ing_drove[s] ? "T" : "r") : (ing_drove[s] ? "w" : ".")};
       if ($isunknown(bus.ing_ready[s])) fail($sformatf("ing%0d_ready unknown", s));
       if (bus.ing_ready[s] === 1'b1 && bus.copy_up[s] !== 1'b1)
         fail($sformatf("ing%0d_ready high while copy%0d_up is low", s, s));
@@ -909,7 +917,8 @@ package mcr_tb_pkg;
     // =========================================================================
     // Runs
     // =========================================================================
-    // Two changes that the sign-off's mutant run draws have no port check.
+    // One change that the sign-off's mutant run draws has no port check, and
+    // one more is shown only by a run built for it.
     //
     // The configuration writer that loads its gather index from every word 0,
     // list words included, differs only when a list word reaches a slice
@@ -920,11 +929,16 @@ package mcr_tb_pkg;
     //
     // The allocator that drops entry 224 from its next pick in group 14
     // differs only when a drop frees entry 224 in the cycle in which the
-    // writer takes the last other free entry of 224 to 239 while 240 to 255
-    // are all held. The writer then waits one cycle with an entry free, and
-    // ing_ready rises one cycle late. No run reaches that state, because
-    // building it needs control of which packet holds which entry, so this
-    // mutant stays a survivor.
+    // writer takes the last other free entry of 224 to 239 while 0 to 223 and
+    // 240 to 255 are all held. The writer then waits one cycle with an entry
+    // free, and ing_ready rises one cycle late. A credit cannot free the
+    // entry in that cycle: a copy's read frees it, and the cell buffer takes
+    // one read or one write a cycle. The alloc_edge sweep, which long_packets
+    // ends with, builds that state with one-copy packets, withheld credit and
+    // an open packet dropped by a sop, and compares ing_ready and the cells
+    // taken with the same sequence in group 13, where this change makes no
+    // difference. The sign-off's mutant run counts the change caught by
+    // long_packets.
     // -------------------------------------------------------------------------
     // workload: throughput with and without encapsulation spill
     // -------------------------------------------------------------------------
@@ -1311,7 +1325,8 @@ package mcr_tb_pkg;
     endtask
 
     // -------------------------------------------------------------------------
-    // long_packets: 144 cells, 145 cells, zero copies, exact buffer capacity
+    // long_packets: 144 cells, 145 cells, zero copies, exact buffer capacity,
+    // and the sweep of alloc_edge
     // -------------------------------------------------------------------------
     task run_long_packets();
       longint accepted_before [SLICES];
@@ -1373,6 +1388,7 @@ package mcr_tb_pkg;
       drain(20_000);
       queue_full_restart();
       fill_exact();
+      edge_sweep();
     endtask
 
     // The writer stalls only when no entry is free. With the output stopped,
@@ -1949,6 +1965,165 @@ package mcr_tb_pkg;
 
 
     // -------------------------------------------------------------------------
+    // alloc_edge: a drop that frees an entry in the cycle of a take
+    // -------------------------------------------------------------------------
+    // The sweep runs alone as alloc_edge, and at the end of long_packets,
+    // which is how the sign-off's bench, limited to twelve runs, runs it.
+    //
+    // Each pass starts from a core reset with no credit, so the cell buffer is
+    // empty and the writer takes entries from 0 up. One-copy packets of 144,
+    // P - 144, 1, 1 and 254 - P cells fill it, so entries P and P + 1 hold a
+    // packet each, and copies leave in that order. P credits send the first
+    // two packets, a refill of 144 and P - 144 cells takes entries 0 to P - 1
+    // again, and one more credit sends the packet in entry P. Entry P is then
+    // the one free entry, and the packet in P + 1 is the next to leave.
+    //
+    // The window offers an open packet's sop cell, which takes entry P, then
+    // at once a one-cell packet, whose sop drops the open packet and frees
+    // entry P, then after one idle cycle a stream of one-cell packets. The
+    // credit that sends the packet in P + 1, and so frees that entry, returns
+    // OFFSET cycles after the open packet is first offered, OFFSET from -4 to
+    // 4. Up to 0 the entry is freed before the cycle of the drop, and the
+    // writer takes P + 1, the last other free entry of its group of 16, in
+    // the cycle in which the drop frees P. From 1 on it is freed in that
+    // cycle or later, and the sop takes entry P. A copy's read frees an
+    // entry, and the cell buffer takes one read or one write a cycle, so a
+    // credit never frees an entry in the cycle of a take: only a drop does.
+    //
+    // Each offset runs with P = 208 and with P = 224, the pair in group 13 or
+    // group 14, and nothing else differs. The writer stalls only when no entry
+    // is free, and a freed entry can be taken again at once whatever the other
+    // entries hold (Annaba-MCR specification, section 2.3), so ing_ready and
+    // the cells taken must match cycle for cycle between the two. Each time
+    // the slices settle, the run checks that ing_ready is low with every
+    // entry held and high with entries free (Annaba-MCR ports and registers,
+    // section 4.2). Each window must end with every entry taken, at most one
+    // cell more, taken in the cycle in which the last entry fills, and
+    // ing_ready low, and every cell taken must leave in its copy once credits
+    // return. The documents give no cycle count from a drop to ing_ready, so
+    // a delay that is the same in every group is not caught here.
+    //
+    // Buffer admission frees count slots of slice s, one credit a cycle
+    function void give_credits(int s, int count);
+      slots_used[s]  -= count;
+      credits_due[s] += count;
+    endfunction
+
+    // Waits until every slice holds the given packets and cells, with no cell
+    // queued and no copy open, and checks ing_ready
+    task edge_settle(input int packets, input int held, input bit ready, input string what);
+      bit busy;
+      int waited = 0;
+      do begin
+        @(posedge bus.core_clk);
+        waited++;
+        busy = 0;
+        for (int s = 0; s < SLICES; s++)
+          if (ing_full[s] || ing_queue[s].size() != 0 || copy_is_open[s] ||
+              model.in_replication(s) != packets || model.held_cells(s) != held) busy = 1;
+      end while (busy && waited < 2000);
+      if (busy) fail($sformatf("alloc_edge: slices not settled %s", what));
+      cycles(4);
+      for (int s = 0; s < SLICES; s++)
+        if (ing_ready_seen[s] != ready)
+          fail($sformatf("alloc_edge: slice %0d has ing_ready %0b with %0d of 256 entries held and no cell waiting, %s",
+                         s, ing_ready_seen[s], model.held_cells(s), what));
+    endtask
+
+    task edge_pass(input int pair, input int offset);
+      int open_at   = (offset < 0) ? -offset : 0;
+      int credit_at = (offset > 0) ? offset : 0;
+
+      // empty buffer, and no credit after the reset
+      set_drain(0);
+      for (int s = 0; s < SLICES; s++) begin
+        flush_stream(s);
+        slots_used[s]  = SLOTS;
+        credits_due[s] = 0;
+      end
+      cycles(2);
+      core_reset(6);
+      cycles(12);
+
+      for (int s = 0; s < SLICES; s++) begin
+        send_data(s, 144 * 64, ring_base[s][0], 1);
+        send_data(s, (pair - 144) * 64, ring_base[s][0] + 1, 1);
+        send_data(s, 64, ring_base[s][0] + 2, 1);
+        send_data(s, 64, ring_base[s][0] + 3, 1);
+        send_data(s, (254 - pair) * 64, ring_base[s][0], 1);
+      end
+      edge_settle(5, 256, 0, "after the fill");
+      for (int s = 0; s < SLICES; s++) give_credits(s, pair);
+      edge_settle(3, 256 - pair, 1, "once the first two packets have left");
+      for (int s = 0; s < SLICES; s++) begin
+        send_data(s, 144 * 64, ring_base[s][0] + 1, 1);
+        send_data(s, (pair - 144) * 64, ring_base[s][0] + 2, 1);
+      end
+      edge_settle(5, 256, 0, "after the refill");
+      for (int s = 0; s < SLICES; s++) give_credits(s, 1);
+      edge_settle(4, 255, 1, "once the packet in the first entry of the pair has left");
+
+      for (int s = 0; s < SLICES; s++) edge_trace[s] = "";
+      edge_watch = 1;
+      for (int t = 0; t < 24; t++) begin
+        if (t == credit_at) for (int s = 0; s < SLICES; s++) give_credits(s, 1);
+        if (t == open_at) begin
+          for (int s = 0; s < SLICES; s++) begin
+            send_data(s, 2 * 64, ring_base[s][0] + 1, 1);
+            void'(ing_queue[s].pop_back());
+            send_data(s, 64, ring_base[s][0] + 3, 1);
+            send_data(s, 64, ring_base[s][0] + 2, 1);
+            ing_queue[s][$].gap = 2;
+            repeat (3) send_data(s, 64, ring_base[s][0] + 2, 1);
+          end
+        end
+        @(posedge bus.core_clk);
+      end
+      edge_watch = 0;
+
+      for (int s = 0; s < SLICES; s++) begin
+        if (model.held_cells(s) < 256)
+          fail($sformatf("alloc_edge offset %0d, pair %0d: slice %0d holds %0d cells with cells offered: entries lost",
+                         offset, pair, s, model.held_cells(s)));
+        if (model.held_cells(s) > 257 || ing_ready_seen[s])
+          fail($sformatf("alloc_edge offset %0d, pair %0d: slice %0d holds %0d cells, ing_ready %0b: ing_ready high with no entry free",
+                         offset, pair, s, model.held_cells(s), ing_ready_seen[s]));
+      end
+
+      // every cell taken leaves in its copy
+      for (int s = 0; s < SLICES; s++) flush_stream(s);
+      set_drain(100);
+      drain(5_000);
+    endtask
+
+    // The passes of every offset. Ring 0 must have no encapsulation, so that
+    // a copy takes one credit for each cell of its body.
+    task edge_sweep();
+      string group13 [SLICES];
+
+      for (int offset = -4; offset <= 4; offset++) begin
+        edge_pass(208, offset);
+        for (int s = 0; s < SLICES; s++) group13[s] = edge_trace[s];
+        edge_pass(224, offset);
+        $display("alloc_edge offset %0d, slice 0: %s with the pair in group 13, %s in group 14",
+                 offset, group13[0], edge_trace[0]);
+        for (int s = 0; s < SLICES; s++)
+          if (edge_trace[s] != group13[s])
+            fail($sformatf("alloc_edge offset %0d: slice %0d took cells as %s with the free pair in group 14, as %s in group 13 (T taken, w offered with ing_ready low)",
+                           offset, s, edge_trace[s], group13[s]));
+      end
+    endtask
+
+    task run_alloc_edge();
+      bench_start(1);
+      configure_rings(8'hFF, 1, 4);
+      // a packet behind the configuration shows that its writes have landed
+      for (int s = 0; s < SLICES; s++) send_data(s, 64, ring_base[s][0], 1);
+      drain(5_000);
+      edge_sweep();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run selection
     // -------------------------------------------------------------------------
     task run(string test_name);
@@ -1966,6 +2141,7 @@ package mcr_tb_pkg;
         "mbist_traffic": run_mbist_traffic();
         "cfg_order":     run_cfg_order();
         "stats":         run_stats();
+        "alloc_edge":    run_alloc_edge();
         default:         fail($sformatf("unknown test %s", test_name));
       endcase
       bench_end();
