@@ -15,7 +15,7 @@ BENCH_RTL    := $(shell $(PYTHON3) -c 'import json; print(" ".join(json.load(ope
 BENCH_MODELS := $(wildcard sim/*.v sim/*.sv)
 BENCH_FILES  := model/mcr_model.sv tb/mcr_tb.sv
 BENCH_PERIOD := 1.176
-BENCH_TESTS  := workload core_reset tap_reset all_slices cfg_storm edit_rewrite \
+BENCH_TESTS  := workload core_reset tap_reset all_slices cfg_storm edit_rewrite alloc_edge \
                 long_packets many_copies hv_reset mbist_traffic cfg_order stats
 
 # Every run goes through both simulators: the sign-off runs the bench in
