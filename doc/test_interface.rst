@@ -198,10 +198,14 @@ unloads is compared, 125,150 in all, over 2,941 vectors.
 3.1 Outputs
 -----------
 
-``make scan-views`` writes the scan views into build/mcr_top/scan/ from the
-final netlists of both levels, as the following table shows. They are
-build products and are not committed. They must be made again after any
-change of either netlist. ``make scan-map-top`` writes the first three
+``make views`` writes the scan views of release 1.1 into
+build/mcr_top_idcode/scan/, from the ECO's top netlist and the slice's final
+netlist, and those of release 1.0 into build/mcr_top/scan/, and compares
+the two sets. The ECO moved and changed no scan cell, so they differ only in
+the netlist that they name. ``make scan-views`` writes release 1.0's alone.
+The files are listed in the following table. They are build products and
+are not committed, and they must be made again after any change of either
+netlist. ``make scan-map-top`` writes the first three of release 1.0
 alone.
 
 ===================== ========================================================
