@@ -201,6 +201,11 @@ package mcr_tb_pkg;
     // MBIST
     bit       sop_blocked = 0;
 
+    // Sops behind a configuration packet
+    longint   cfg_eop_cycle [SLICES];
+    int       cfg_eop_words [SLICES];
+    int       cfg_after     [SLICES];
+
     // TAP loop beside a run
     bit       tap_busy = 0;
     bit       tap_looping = 0;
@@ -433,6 +438,7 @@ package mcr_tb_pkg;
         ing_full[s] = 0;
         ing_accepted[s]++;
         last_progress = cycle;
+        cfg_sop_check(s, item);
         if (item.sop) begin
           ing_sops[s]++;
           if (sop_blocked) fail($sformatf("slice %0d took a sop while MBIST was running", s));
@@ -451,6 +457,30 @@ package mcr_tb_pkg;
         if (held_run[s] > held_max[s]) held_max[s] = held_run[s];
       end
       ing_ready_seen[s] = bus.ing_ready[s] === 1'b1;
+    endfunction
+
+    // A configuration packet's eop cell of w words is taken at edge H. Its
+    // words leave one a cycle at most, so the top takes the last one at
+    // H + w or later, and one further cell at most is taken until then
+    // (Annaba-MCR ports and registers, sections 4.2 and 4.3). No sop is taken
+    // for 8 cycles after that (Annaba-MCR specification, section 3.2), so a
+    // sop taken second behind the eop cell comes at H + w + 9 or later. The
+    // check allows H + w + 8.
+    function void cfg_sop_check(int s, cell_t item);
+      longint earliest;
+      if (cfg_after[s] >= 0) begin
+        cfg_after[s]++;
+        earliest = cfg_eop_cycle[s] + cfg_eop_words[s] + 8;
+        if (cfg_after[s] >= 2 && item.sop && cycle < earliest)
+          fail($sformatf("slice %0d took a sop %0d cycles after the eop cell of a configuration packet of %0d words in that cell, under %0d",
+                         s, cycle - cfg_eop_cycle[s], cfg_eop_words[s], cfg_eop_words[s] + 8));
+        if (cycle >= earliest) cfg_after[s] = -1;
+      end
+      if (item.config_packet && item.eop) begin
+        cfg_eop_cycle[s] = cycle;
+        cfg_eop_words[s] = (item.count == 0) ? 16 : (int'(item.count) + 3) / 4;
+        cfg_after[s]     = 0;
+      end
     endfunction
 
     function void ingress_drive(int s);
@@ -617,6 +647,7 @@ package mcr_tb_pkg;
       if (bus.core_rst_n === 1'b0) begin
         pin_low_cycles++;
         pin_high_cycles = 0;
+        for (int s = 0; s < SLICES; s++) cfg_after[s] = -1;
       end else begin
         pin_high_cycles++;
         if (pin_high_cycles == 1 && pin_low_cycles > 0) reset_done = 1;
@@ -823,6 +854,7 @@ package mcr_tb_pkg;
         ing_idle_pct[s]      = 0;
         ing_accepted[s]      = 0;
         ing_sops[s]          = 0;
+        cfg_after[s]         = -1;
         src_left[s]          = 0;
         src_fixed_bytes[s]   = 0;
         slots_used[s]        = 0;
@@ -917,8 +949,39 @@ package mcr_tb_pkg;
     // =========================================================================
     // Runs
     // =========================================================================
-    // One change that the sign-off's mutant run draws has no port check, and
-    // one more is shown only by a run built for it.
+    // Some changes that the sign-off's mutant runs draw have no port check,
+    // and some are shown only by sequences built for them.
+    //
+    // The header editor whose output valid flag takes no reset differs only
+    // inside a core reset. The flag then follows the slot valid, which the
+    // reset clears on its first edge, so it is clear from the second edge of
+    // the synchronized reset on. The copy output register, cleared on every
+    // edge of that reset, never takes it, and the other flags of the editor
+    // are cleared as before. Only a synchronized reset of one cycle would
+    // send the stale cell as a copy cell without sop and without credit, and
+    // that needs core_rst_n low for less than the four cycles that Annaba-MCR
+    // ports and registers, section 10.1, requires. At power-up the flag is
+    // unknown for two edges, inside the same reset. No sequence within the
+    // documents shows it.
+    //
+    // The list walker whose idle flag ignores its read stage differs only in
+    // the cycle after a pass is granted. The packet of that pass still holds
+    // its cell buffer entries then, because only its last copy's read frees
+    // them, so the slice's idle flag is low in any case, and the MBIST
+    // controller waits for 32 idle cycles in a row as well. No sequence
+    // shows it.
+    //
+    // A memory wrapper that never compares its read data, or that never
+    // reads its macro in the March, differs only on a faulty macro, whose
+    // pass bit must then read 0 (Annaba-MCR test interface, section 5.1).
+    // With fault-free macros every pass bit reads 1 either way, and no input
+    // of the block makes a macro miss: the March owns the macros' pins from
+    // the rise of bist_mode to the end of the test. A stuck cell would have
+    // to be planted in the macro model, which means reaching inside the
+    // design. The sign-off's bench allows neither that nor plusargs of its
+    // own, and its memory models, the kit's, have no fault hook. Only the
+    // gate-level BIST runs plant faults, through the project's memory
+    // models, and they run on the netlists.
     //
     // The configuration writer that loads its gather index from every word 0,
     // list words included, differs only when a list word reaches a slice
@@ -1326,7 +1389,7 @@ package mcr_tb_pkg;
 
     // -------------------------------------------------------------------------
     // long_packets: 144 cells, 145 cells, zero copies, exact buffer capacity,
-    // and the sweep of alloc_edge
+    // and the sweeps of alloc_edge and group_edge
     // -------------------------------------------------------------------------
     task run_long_packets();
       longint accepted_before [SLICES];
@@ -1389,6 +1452,7 @@ package mcr_tb_pkg;
       queue_full_restart();
       fill_exact();
       edge_sweep();
+      group_sweep();
     endtask
 
     // The writer stalls only when no entry is free. With the output stopped,
@@ -1872,6 +1936,16 @@ package mcr_tb_pkg;
         send_data(sweep[i], pick(1, 64), 90, 1);
         drain_streams(8'(1 << sweep[i]), 3_000);
       end
+
+      // Two one-cell packets behind a one-cell configuration packet, one
+      // slice at a time. The first is taken and held while the words are
+      // forwarded, and cfg_sop_check times the sop of the second.
+      for (int s = 0; s < SLICES; s++) begin
+        cfg_node(8'(1 << s), 91, 91, pick(0, 255), 0);
+        send_cfg(s);
+        repeat (2) send_data(s, pick(1, 64), 91, 1);
+        drain_streams(8'(1 << s), 3_000);
+      end
     endtask
 
     // Slices in an order in which every ordered pair follows once
@@ -2114,6 +2188,103 @@ package mcr_tb_pkg;
       end
     endtask
 
+    // -------------------------------------------------------------------------
+    // group_edge: the last free entries in two groups
+    // -------------------------------------------------------------------------
+    // Each pass starts from a core reset with no credit and leaves SPARE free
+    // entries at the top of group G - 1 and entry 16G free, every other entry
+    // held, in the way of alloc_edge: packets fill entries 0 to 16G - 1, 16G
+    // alone and the rest, the copies of the first 16G cells leave, a refill
+    // takes entries 0 to 16G - SPARE - 1, and one credit sends the packet in
+    // 16G. A packet of SPARE + 1 cells then takes the entries of group G - 1
+    // and, in the cycle after the last of them, entry 16G. The writer stalls
+    // only when no entry is free (Annaba-MCR specification, section 2.3), so
+    // the cells taken and ing_ready must match cycle for cycle for every G
+    // from 1 to 15. An allocator that clears a group's free flag when another
+    // group's entry is taken lowers ing_ready a cycle early, and the cell
+    // that the other passes take in the cycle in which the last entry fills
+    // is left waiting. One that also moves that group's lowest entry clears
+    // the flag at every other take only, which is why SPARE is even. Group 0
+    // has no group below it and is not swept.
+    localparam int SPARE = 4;
+
+    // Packets of at most 144 cells holding the given cells
+    function int send_cells(int s, int cells, int node);
+      int packets = 0;
+      int size;
+      while (cells > 0) begin
+        size = (cells > 144) ? 144 : cells;
+        send_data(s, 64 * size, node, 1);
+        cells -= size;
+        packets++;
+      end
+      return packets;
+    endfunction
+
+    task group_pass(input int group);
+      int first = 16 * group;
+      int front;
+      int rest;
+      int refill;
+
+      set_drain(0);
+      for (int s = 0; s < SLICES; s++) begin
+        flush_stream(s);
+        slots_used[s]  = SLOTS;
+        credits_due[s] = 0;
+      end
+      cycles(2);
+      core_reset(6);
+      cycles(12);
+
+      for (int s = 0; s < SLICES; s++) begin
+        front = send_cells(s, first, ring_base[s][0]);
+        send_data(s, 64, ring_base[s][0] + 1, 1);
+        rest = send_cells(s, 255 - first, ring_base[s][0] + 2);
+      end
+      edge_settle(front + 1 + rest, 256, 0, $sformatf("after the fill for group %0d", group));
+      for (int s = 0; s < SLICES; s++) give_credits(s, first);
+      edge_settle(1 + rest, 256 - first, 1, $sformatf("once the packets below group %0d have left", group));
+      for (int s = 0; s < SLICES; s++) refill = send_cells(s, first - SPARE, ring_base[s][0] + 3);
+      edge_settle(1 + rest + refill, 256 - SPARE, 1, $sformatf("after the refill for group %0d", group));
+      for (int s = 0; s < SLICES; s++) give_credits(s, 1);
+      edge_settle(rest + refill, 255 - SPARE, 1, $sformatf("with entry %0d free", first));
+
+      for (int s = 0; s < SLICES; s++) edge_trace[s] = "";
+      edge_watch = 1;
+      for (int s = 0; s < SLICES; s++) begin
+        send_data(s, 64 * (SPARE + 1), ring_base[s][0] + 1, 1);
+        send_data(s, 64, ring_base[s][0] + 2, 1);
+      end
+      cycles(16);
+      edge_watch = 0;
+
+      for (int s = 0; s < SLICES; s++)
+        if (model.held_cells(s) < 256 || model.held_cells(s) > 257 || ing_ready_seen[s])
+          fail($sformatf("group_edge group %0d: slice %0d holds %0d cells, ing_ready %0b, with cells offered",
+                         group, s, model.held_cells(s), ing_ready_seen[s]));
+
+      for (int s = 0; s < SLICES; s++) flush_stream(s);
+      set_drain(100);
+      drain(5_000);
+    endtask
+
+    task group_sweep();
+      string first_trace [SLICES];
+
+      for (int group = 1; group < 16; group++) begin
+        group_pass(group);
+        if (group == 1) begin
+          for (int s = 0; s < SLICES; s++) first_trace[s] = edge_trace[s];
+          $display("group_edge slice 0: %s", edge_trace[0]);
+        end
+        for (int s = 0; s < SLICES; s++)
+          if (edge_trace[s] != first_trace[s])
+            fail($sformatf("group_edge: slice %0d took cells as %s with the last free entries in groups %0d and %0d, as %s in groups 0 and 1 (T taken, w offered with ing_ready low)",
+                           s, edge_trace[s], group - 1, group, first_trace[s]));
+      end
+    endtask
+
     task run_alloc_edge();
       bench_start(1);
       configure_rings(8'hFF, 1, 4);
@@ -2121,6 +2292,7 @@ package mcr_tb_pkg;
       for (int s = 0; s < SLICES; s++) send_data(s, 64, ring_base[s][0], 1);
       drain(5_000);
       edge_sweep();
+      group_sweep();
     endtask
 
     // -------------------------------------------------------------------------
