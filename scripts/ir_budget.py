@@ -25,8 +25,11 @@ def read_drop(level, path):
             report = json.load(handle)
     except (OSError, ValueError) as error:
         return None, f"cannot read {path}: {error}"
-    if report.get("name") != level:
-        return None, f"{path} is the report of {report.get('name')!r}, not {level}"
+    # A level's report, or that of a configuration of the same level, such as
+    # a functional ECO's (mcr_top-idcode)
+    name = str(report.get("name"))
+    if name != level and not name.startswith(level + "-"):
+        return None, f"{path} is the report of {report.get('name')!r}, not of {level}"
     figure = report.get("figures", {}).get("ir_drop_pct")
     if figure is None:
         figure = report.get("checks", {}).get("ir", {}).get("figures", {}).get("ir_drop_pct")
