@@ -45,3 +45,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_and_memory_area_um2
 27,2026-12-21,mcr_top,signoff,0.040,,0.005,,,,510ac14,first whole run on the third grid: IR 1.64% on both rails and slack 105 of 105; stopped before routing clocks and DRC because the own clock report read the top's port registers 30.5 ps from the block mean at SS (ECO's trunk cell counted at 12.5 ps); nothing recorded
 27,2026-12-21,mcr_top,eco,0.039,0.000,0.005,0,0,,b498dc9,ECO reads the slices' clock gap after each round of delay cells (a trunk cell moved them 37 ps at SS): flat clock report 18.9 and 16.1 ps; 38110 cells
 27,2026-12-21,mcr_top,signoff,0.039,,0.0051,,0,,b498dc9,whole sign-off with --record: SIGNOFF PASS (29 checks); IR 1.64% on both rails; release run passes (30 checks)
+28,2026-12-21,mcr_top,eco,0.039,0.000,0.005,0,0,,ff29845,functional ECO of release 1.1 (IDCODE version 2) on release 1.0's routed top: a TIELOx1 and an OR2x2 added beside the TAP's logic; none removed or moved; 4 nets routed again with no router violation; bit 29's crossing setup 955.1 to 911.9 ps at SS
+28,2026-12-21,mcr_slice,signoff,0.158,0.000,0.009,,0,12697,e3b6971,clean make signoff with --record: SIGNOFF PASS (28 checks); release run on ff29845 passes (29 checks with the record matched 17 of 17) with mutants 30 of 30
+28,2026-12-21,mcr_top,signoff,0.039,,0.0051,,0,,ff29845,release 1.1 (configuration mcr_top-idcode) in the clean make signoff: stopped twice by the out-of-memory killer beside other runs and passed on the third attempt with --record: SIGNOFF PASS (30 checks); frozen 5 of 5 and goals 5 of 5 (2 cells added 0 removed 0 moved 5 nets rerouted); release run passes (31 checks with the record matched 17 of 17)

@@ -29,3 +29,18 @@ mcr_top,setup_slack_ns,0.039406
 mcr_top,synth_cells,11354
 mcr_top,timed_endpoints,99218
 mcr_top,wire_length_um,902653
+mcr_top-idcode,bench_slice_gbps,435.2
+mcr_top-idcode,bench_slice_spill_gbps,248.6
+mcr_top-idcode,cell_area_um2,5232.34
+mcr_top-idcode,core_area_um2,296597
+mcr_top-idcode,die_area_um2,299412
+mcr_top-idcode,excepted_endpoints,1750
+mcr_top-idcode,exceptions,21
+mcr_top-idcode,hold_slack_ns,0.005057
+mcr_top-idcode,max_delays_ns,1.176
+mcr_top-idcode,period_ns,1.176
+mcr_top-idcode,power_mw,533.57
+mcr_top-idcode,setup_slack_ns,0.039425
+mcr_top-idcode,synth_cells,11344
+mcr_top-idcode,timed_endpoints,99218
+mcr_top-idcode,wire_length_um,902669
