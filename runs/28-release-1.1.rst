@@ -127,8 +127,8 @@ fails on release 1.0's RTL ("IDCODE read 1a3c5001").
 ===========
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=4 SIGNOFF_JOBS_SLICE=4
-SIGNOFF_JOBS_TOP=8`` ran in a clean clone of commit e3b6971, with ../shared
-beside it, an empty build folder and an empty HOME. It built release 1.0 at
+SIGNOFF_JOBS_TOP=8`` ran in a clean clone of commit e3b6971, with the
+locked limits beside it, an empty build folder and an empty HOME. It built release 1.0 at
 both levels, which gave the same databases as before (the ECO's start DEF
 and the ECO's own DEF and netlist carry the same checksums as in the
 project's working build), and then the ECO. The slice's sign-off ended in
@@ -174,6 +174,19 @@ idcode-versions            the patched RTL reads 2a3c5001; release 1.0's RTL
                            fails with 1a3c5001
 equiv-eco                  EQUIVALENT
 ========================== ===================================================
+
+The verdict lines of the runs read as follows (excerpts of their logs).
+
+::
+
+    SIGNOFF PASS mcr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       5 of 5 items passed, 116 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS mcr_top-idcode: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS  ir/block       (0.207 + 1.641) x 1.25 = 2.310% at 1.25 times full load, limit 3.0%
+    release: PASS  record       17 of 17 items passed, 0 s
+    release: SIGNOFF PASS mcr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release: SIGNOFF PASS mcr_top-idcode: 31 passed; not applicable: antenna, rebuilt, faults
 
 The release runs of ``signoff run --release`` ran on commit ff29845, each
 with its own --out: the slice's ended in SIGNOFF PASS with 29 checks, its
