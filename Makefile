@@ -6,19 +6,12 @@ BUILD   ?= build
 SIGNOFF ?= signoff
 THREADS ?= 4
 
-# Release 1.1 is a functional ECO on the routed top of release 1.0
-# (flow/mcr_top_idcode.mk): its patched copy of the RTL, synthesis and layout
-IDCODE_BUILD  ?= $(BUILD)/mcr_top_idcode
-IDCODE_COPY   ?= $(BUILD)/eco/idcode
-IDCODE_DESIGN := designs/mcr_top-idcode.json
-IDCODE_SYNTH  := $(IDCODE_BUILD)/synth
-IDCODE_FINAL  := $(IDCODE_BUILD)/final
-
 .DEFAULT_GOAL := help
 
 # ============================================================================
 # Tool and stage rules
 # ============================================================================
+-include flow/eco.mk
 -include tools/tools.mk
 -include tools/sim.mk
 -include tools/gatesim.mk
@@ -26,7 +19,6 @@ IDCODE_FINAL  := $(IDCODE_BUILD)/final
 -include scripts/checks.mk
 -include flow/mcr_slice.mk
 -include flow/mcr_top.mk
--include flow/mcr_top_idcode.mk
 -include flow/views.mk
 
 # ============================================================================
@@ -40,12 +32,12 @@ SIGNOFF_ARGS       ?=
 SIGNOFF_JOBS_SLICE ?= $(THREADS)
 SIGNOFF_JOBS_TOP   ?= $(THREADS)
 
-.PHONY: help lock function early signoff layout-top layout-idcode signoff-slice signoff-top signoff-idcode \
-        own-checks own-checks-1.0 ci ci-function-slice ci-function-top ci-flow
+.PHONY: help lock function early signoff layout-top signoff-slice signoff-top \
+        own-checks ci ci-function-slice ci-function-top ci-flow
 
 help:
 	@echo "make ci        checks that run on every landing"
-	@echo "make signoff   every level from a clean checkout to GDS, the release 1.1 ECO, then sign-off"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
 lock:
 	$(SIGNOFF) lock
@@ -55,7 +47,7 @@ lock:
 ci-function-slice:
 	$(SIGNOFF) run signoff/mcr_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/mcr_slice.ci
 
-ci-function-top:
+ci-function-top: eco-copy
 	$(SIGNOFF) run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/mcr_top.ci
 
 # The slice through placement with its floorplan check and equivalence, the
@@ -77,12 +69,11 @@ doc/layout_slice.png: $(BUILD)/mcr_slice/final/mcr_slice.def flow/mcr_slice/pict
 	    $(OPENROAD) -exit flow/mcr_slice/picture.tcl > $(BUILD)/mcr_slice/final/readme_picture.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/mcr_slice/final/readme_picture.log; exit 1; }
 
-# The README's picture of the routed top of the current release (1.1, the
-# ECO's layout), the slices as blocks
-doc/layout_top.png: $(IDCODE_FINAL)/mcr_top.def flow/mcr_top/picture.tcl
+# The README's picture of the routed top, the slices as blocks
+doc/layout_top.png: $(TOP_BUILD)/final/mcr_top.def flow/mcr_top/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_splash flow/mcr_top/picture.tcl > $(IDCODE_FINAL)/readme_picture.log 2>&1 \
-	    || { tail -n 20 $(IDCODE_FINAL)/readme_picture.log; exit 1; }
+	    $(OPENROAD) -exit -no_splash flow/mcr_top/picture.tcl > $(TOP_BUILD)/final/readme_picture.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/final/readme_picture.log; exit 1; }
 
 early:
 	$(SIGNOFF) run signoff/mcr_slice.toml --early $(BUILD)/mcr_slice/place/mcr_slice.def --out $(BUILD)/signoff/mcr_slice.early
@@ -94,50 +85,37 @@ ci:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Release 1.1 from a clean checkout: both levels of release 1.0 to GDS, the
-# functional ECO on the top's routed database, the slice's sign-off and that
-# of the ECO's configuration, then the project's own checks on the ECO's
-# layout. make -k keeps going after a failure, so that one run lists every
-# miss.
+# Both levels from a clean checkout to GDS, both sign-offs, then the
+# project's own checks. make -k keeps going after a failure, so that one run
+# lists every miss.
 # The slice's layout comes first, because the top's synthesis reads its
-# timing view. The slice's sign-off then runs beside the top's layout and
-# the ECO, and the ECO's sign-off after it: the top counts each slice's
-# power, and judges its levels, from the slice's own report, which must
-# exist by then. The own checks, which read both reports, come last.
+# timing view. The slice's sign-off then runs beside the top's layout, and
+# the top's sign-off after it: the top counts each slice's power, and
+# judges its levels, from the slice's own report, which must exist by then.
+# The own checks, which read both reports, come last.
 signoff:
 	$(MAKE) final-slice
 	status=0; \
-	$(MAKE) -k -j 2 signoff-slice layout-idcode || status=1; \
-	$(MAKE) -k signoff-idcode || status=1; \
+	$(MAKE) -k -j 2 signoff-slice layout-top || status=1; \
+	$(MAKE) -k signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-layout-top: synth-top final-top
-
-layout-idcode: layout-top
-	$(MAKE) eco-idcode
+# The top's stages read the slice's views only once they exist, so the top
+# is made by a second make after the slice.
+layout-top: final-slice
+	$(MAKE) synth-top final-top
 
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_ARGS)
 
-# Release 1.0's own top sign-off, kept as a target of its own
-signoff-top: synth-top final-top
+signoff-top: layout-top
 	$(SIGNOFF) run signoff/mcr_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS)
 
-signoff-idcode: layout-idcode
-	$(SIGNOFF) run signoff/mcr_top-idcode.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS)
-
-# The own checks of release 1.1 judge the ECO's layout and netlist, the
-# patched RTL and the ECO's sign-off report, and keep their logs apart from
-# those of release 1.0 (own-checks-1.0).
-OWN_CHECKS = xprop check-floorplan-slice scan-shift scan-def-check scan-place \
+# The own checks judge the routed netlists and layouts, the RTL, and both
+# levels' sign-off reports.
+OWN_CHECKS = xprop check-floorplan-slice scan-map-top scan-shift scan-def-check scan-place \
              scan-place-swapped mbist-gates mbist-fault project-checks
-IDCODE_CHECK_VARS = TOP_LAYOUT=$(IDCODE_BUILD) TOP_SIGNOFF=mcr_top-idcode BENCH_DESIGN=$(IDCODE_DESIGN) \
-                    GATESIM_DIR=$(IDCODE_BUILD)/gatesim CHECKS=$(IDCODE_BUILD)/checks \
-                    XPROP_DIR=$(IDCODE_BUILD)/xprop
 
-own-checks: final-slice layout-idcode
-	$(MAKE) -k $(IDCODE_CHECK_VARS) $(OWN_CHECKS) idcode-versions equiv-eco
-
-own-checks-1.0: final-slice final-top
-	$(MAKE) -k scan-map-top $(OWN_CHECKS)
+own-checks: layout-top
+	$(MAKE) -k $(OWN_CHECKS)

@@ -1,29 +1,29 @@
 {
   "top": "mcr_top",
   "files": [
-    "rtl/mcr_reset_sync.sv",
-    "rtl/mcr_sync.sv",
-    "rtl/mcr_clock_gate.sv",
-    "rtl/mcr_ram_256x128.sv",
-    "rtl/mcr_ram_256x64.sv",
-    "rtl/mcr_ram_256x32.sv",
-    "rtl/mcr_cell_alloc.sv",
-    "rtl/mcr_ingress.sv",
-    "rtl/mcr_recirc_queue.sv",
-    "rtl/mcr_recirc_arb.sv",
-    "rtl/mcr_list_walker.sv",
-    "rtl/mcr_copy_reader.sv",
-    "rtl/mcr_buffer_arb.sv",
-    "rtl/mcr_header_editor.sv",
-    "rtl/mcr_copy_out.sv",
-    "rtl/mcr_cfg_writer.sv",
-    "rtl/mcr_slice.sv",
-    "rtl/mcr_hv_stage.sv",
-    "rtl/mcr_cfg_decoder.sv",
-    "rtl/mcr_stats.sv",
-    "rtl/mcr_mbist.sv",
-    "rtl/mcr_tap.sv",
-    "rtl/mcr_top.sv"
+    "build/eco/release/rtl/mcr_reset_sync.sv",
+    "build/eco/release/rtl/mcr_sync.sv",
+    "build/eco/release/rtl/mcr_clock_gate.sv",
+    "build/eco/release/rtl/mcr_ram_256x128.sv",
+    "build/eco/release/rtl/mcr_ram_256x64.sv",
+    "build/eco/release/rtl/mcr_ram_256x32.sv",
+    "build/eco/release/rtl/mcr_cell_alloc.sv",
+    "build/eco/release/rtl/mcr_ingress.sv",
+    "build/eco/release/rtl/mcr_recirc_queue.sv",
+    "build/eco/release/rtl/mcr_recirc_arb.sv",
+    "build/eco/release/rtl/mcr_list_walker.sv",
+    "build/eco/release/rtl/mcr_copy_reader.sv",
+    "build/eco/release/rtl/mcr_buffer_arb.sv",
+    "build/eco/release/rtl/mcr_header_editor.sv",
+    "build/eco/release/rtl/mcr_copy_out.sv",
+    "build/eco/release/rtl/mcr_cfg_writer.sv",
+    "build/eco/release/rtl/mcr_slice.sv",
+    "build/eco/release/rtl/mcr_hv_stage.sv",
+    "build/eco/release/rtl/mcr_cfg_decoder.sv",
+    "build/eco/release/rtl/mcr_stats.sv",
+    "build/eco/release/rtl/mcr_mbist.sv",
+    "build/eco/release/rtl/mcr_tap.sv",
+    "build/eco/release/rtl/mcr_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,7 +54,7 @@
     "top": "mcr_tb",
     "files": [
       "model/mcr_model.sv",
-      "tb/mcr_tb.sv"
+      "build/eco/release/tb/mcr_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -3,10 +3,8 @@
 # ----------------------------------------------------------------------------
 VIEWS_BUILD  := $(BUILD)/views
 
-# The top's views come from the layout of the current release, 1.1: the
-# functional ECO on 1.0's routed top. VIEW_TOP_LAYOUT=$(TOP_BUILD) writes
-# 1.0's.
-VIEW_TOP_LAYOUT ?= $(IDCODE_BUILD)
+# The top's views come from the top's own layout
+VIEW_TOP_LAYOUT ?= $(TOP_BUILD)
 VIEW_TOP_FINAL  := $(VIEW_TOP_LAYOUT)/final
 SLICE_VIEWS  := $(VIEWS_BUILD)/mcr_slice
 TOP_VIEWS    := $(VIEWS_BUILD)/mcr_top
@@ -23,33 +21,17 @@ TOP_VIEW_FILES   := $(addprefix $(TOP_VIEWS)/, \
                       mcr_top.gds mcr_top.lef mcr_top.v mcr_top.spef \
                       $(foreach mode,$(TOP_MODES),mcr_top_$(mode).sdc))
 
-ifeq ($(VIEW_TOP_LAYOUT),$(IDCODE_BUILD))
-VIEW_TOP_STEP   := eco-idcode
-VIEW_TOP_SCRIPT := flow/mcr_top/eco_idcode.tcl
-VIEW_RELEASE    := 1.1
-else
-VIEW_TOP_STEP   := final-top
-VIEW_TOP_SCRIPT := flow/mcr_top/final.tcl
-VIEW_RELEASE    := 1.0
-endif
+VIEW_RELEASE := 1.2
 
 .PHONY: views views-slice views-top views-scan
 
-# The scan chain definition and the scan-cell map are traced again from the
-# release's netlists, and compared with those of release 1.0: they differ
-# only where a scan cell moved or changed, beside the netlist that they name.
+# The scan chain definition and the scan-cell map are traced from the
+# release's netlists.
 views: $(VIEWS_BUILD)/MANIFEST.txt views-scan
 
 views-scan:
 	$(MAKE) --no-print-directory scan-views TOP_LAYOUT=$(VIEW_TOP_LAYOUT) GATESIM_TOP=$(VIEW_TOP_FINAL)/mcr_top.v
-ifeq ($(VIEW_TOP_LAYOUT),$(IDCODE_BUILD))
-	$(MAKE) --no-print-directory scan-views TOP_LAYOUT=$(TOP_BUILD) GATESIM_TOP=$(TOP_BUILD)/final/mcr_top.v
-	@for file in chains.json cells.tsv mcr_top.stil mcr_slice_scan.def; do \
-	  if diff -q <(grep -v 'final/mcr_top\.v' $(TOP_BUILD)/scan/$$file) \
-	             <(grep -v 'final/mcr_top\.v' $(VIEW_TOP_LAYOUT)/scan/$$file) > /dev/null; then \
-	    echo "views: scan $$file of release 1.1 equals release 1.0's but for the netlist it names"; \
-	  else echo "views: scan $$file of release 1.1 differs from release 1.0's"; fi; done
-endif
+
 views-slice: $(SLICE_VIEW_FILES)
 views-top: $(TOP_VIEW_FILES)
 
@@ -139,9 +121,9 @@ $(VIEWS_BUILD)/MANIFEST.txt: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 	$(call manifest_line,mcr_slice/mcr_slice.v,mcr_slice,all,final-slice: flow/mcr_slice/final.tcl)
 	$(call manifest_line,mcr_slice/mcr_slice.spef,mcr_slice,SS FF,final-slice: flow/mcr_slice/final.tcl)
 	$(foreach mode,$(SLICE_MODES),$(call manifest_line,mcr_slice/mcr_slice_$(mode).sdc,mcr_slice,$(mode),views: flow/views/slice_sdc.tcl))
-	$(call manifest_line,mcr_top/mcr_top.gds,mcr_top,all,$(VIEW_TOP_STEP): flow/mcr_top/gds_merge.py)
+	$(call manifest_line,mcr_top/mcr_top.gds,mcr_top,all,final-top: flow/mcr_top/gds_merge.py)
 	$(call manifest_line,mcr_top/mcr_top.lef,mcr_top,all,views: flow/views/top_lef.tcl)
-	$(call manifest_line,mcr_top/mcr_top.v,mcr_top,all,$(VIEW_TOP_STEP): $(VIEW_TOP_SCRIPT))
+	$(call manifest_line,mcr_top/mcr_top.v,mcr_top,all,final-top: flow/mcr_top/final.tcl)
 	$(call manifest_line,mcr_top/mcr_top.spef,mcr_top,SS FF,views: flow/views/top_spef.tcl)
 	$(foreach mode,$(TOP_MODES),$(call manifest_line,mcr_top/mcr_top_$(mode).sdc,mcr_top,$(mode),views: flow/views/top_sdc.tcl))
 	@mv $@.new $@

@@ -126,14 +126,14 @@ reason = "requests and acknowledges of the TAP's memory-test and statistics hand
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.fail_q"]
-to     = ["u_tap.dr_shift_q"]
-reason = "the pass bits stand still once the memory test is done, and the TAP captures them only together with done, which reaches tck through its synchronizer"
+to     = ["u_tap.mbist_pass_q"]
+reason = "the TAP copies the pass bits at the first tck edge at which done reads 1 through its synchronizer, when they have stood still since before done rose, and reports done only once the synchronized done still reads 1 three edges later, which samples done a full tck cycle after the copy; a core reset that clears the pass bits before then leaves done at 0"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_stats.snapshot_count"]
 to     = ["u_tap.dr_shift_q"]
-reason = "the snapshot stands still from its acknowledge to the next request, and the TAP captures it only while no request waits for that acknowledge, which reaches tck through its synchronizer"
+reason = "the snapshot takes no reset and changes only between a request and its acknowledge, which leaves a core reset high so that a request held across the reset is not sampled again; the TAP captures it only while no request waits for that acknowledge, which reaches tck through its synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -4,7 +4,7 @@
 # Each bound is one core cycle without a hold check, because the two clocks
 # have no fixed phase.
 set tck_synchronizers [get_pins {u_sync_mbist_req.meta_q*/D u_sync_stat_req.meta_q*/D}]
-set core_to_tck       [get_pins {u_sync_mbist_ack.meta_q*/D u_sync_stat_ack.meta_q*/D u_sync_mbist_status.meta_q*/D u_tap.dr_shift_q*/D}]
+set core_to_tck       [get_pins {u_sync_mbist_ack.meta_q*/D u_sync_stat_ack.meta_q*/D u_sync_mbist_status.meta_q*/D u_tap.dr_shift_q*/D u_tap.mbist_pass_q*/D}]
 
 # ============================================================================
 # tck to core_clk
@@ -24,9 +24,10 @@ set_false_path -hold -from [get_cells u_tap.stat_index*] -to [get_clocks core_cl
 # core_clk to tck
 # ============================================================================
 # Acknowledges and the running and done flags enter two-flop synchronizers.
-# The counter snapshot and the pass bits are held while the TAP's shift
-# register captures them (the snapshot behind its acknowledge, the pass
-# bits once done is seen).
+# The counter snapshot is held while the TAP's shift register captures it,
+# behind its acknowledge. The pass bits are held while the TAP copies them,
+# at the first edge at which the synchronized done reads 1; the TAP reports
+# done only once that done still reads 1 a tck cycle after the copy.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_tck
 # Hold is left to the synchronizers, and the captured data are held.
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_tck
