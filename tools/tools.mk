@@ -47,19 +47,11 @@ $(SLICE_SYNTH)/mcr_slice.v: tools/synth.tcl designs/mcr_slice.json $(RTL_FILES) 
 
 # The top reads the slice's SS view when the slice layout has written one.
 # The view is no prerequisite, so that this rule never starts the slice's
-# layout stages: run synth-top again after the views change.
-$(TOP_SYNTH)/mcr_top.v: tools/synth.tcl designs/mcr_top.json $(RTL_FILES) $(wildcard constraints/mcr_top/*)
-	$(call synthesize,mcr_top)
-
-# The patched copy of a functional ECO (flow/mcr_top_idcode.mk) is
-# synthesized as the top is, from its own description of the design.
-$(IDCODE_SYNTH)/mcr_top.v: export SYNTH_DESIGN = $(IDCODE_DESIGN)
-$(IDCODE_SYNTH)/mcr_top.v: tools/synth.tcl tools/design_files.tcl $(IDCODE_DESIGN) $(IDCODE_COPY)/rtl.sha256 \
+# layout stages: run synth-top again after the views change. Its RTL is the
+# patched copy that designs/mcr_top.json lists.
+$(TOP_SYNTH)/mcr_top.v: tools/synth.tcl tools/design_files.tcl designs/mcr_top.json $(ECO_COPY)/rtl.sha256 \
         $(wildcard constraints/mcr_top/*)
 	$(call synthesize,mcr_top)
-
-.PHONY: synth-eco equiv-eco
-synth-eco: $(IDCODE_SYNTH)/mcr_top.v
 
 # ============================================================================
 # Equivalence
@@ -83,11 +75,6 @@ equiv-top: $(TOP_SYNTH)/mcr_top.v
 # the RTL ties low, is compared in neither design. The reference is that of
 # the synthesis run whose netlist the layout started from.
 SLICE_PLACED ?= $(BUILD)/mcr_slice/final/mcr_slice.v
-
-# The ECO's routed netlist against the patched RTL, with scan held off as
-# for the slice, and the slices compared at their pins
-equiv-eco: $(IDCODE_FINAL)/mcr_top.v $(IDCODE_SYNTH)/mcr_top.v
-	$(call equiv,mcr_top,$(IDCODE_BUILD)/equiv/eco,$(IDCODE_SYNTH)/reference.v,$(IDCODE_FINAL)/mcr_top.v,$(IDCODE_SYNTH)/stages,scan $(addprefix -lib ,$(file < $(IDCODE_SYNTH)/macro_views.txt)))
 
 equiv-slice-placed: $(SLICE_PLACED) $(SLICE_SYNTH)/mcr_slice.v
 	$(call equiv,mcr_slice,$(BUILD)/mcr_slice/equiv/placed,$(SLICE_SYNTH)/reference.v,$(SLICE_PLACED),$(SLICE_SYNTH)/stages,scan)
