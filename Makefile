@@ -81,6 +81,7 @@ early:
 
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-slice ci-function-top ci-flow
+	$(MAKE) mbist-reset
 
 # ============================================================================
 # Whole sign-off
@@ -114,8 +115,8 @@ signoff-top: layout-top
 
 # The own checks judge the routed netlists and layouts, the RTL, and both
 # levels' sign-off reports.
-OWN_CHECKS = xprop check-floorplan-slice scan-map-top scan-shift scan-def-check scan-place \
-             scan-place-swapped mbist-gates mbist-fault project-checks
+OWN_CHECKS = xprop mbist-reset check-floorplan-slice scan-map-top scan-shift scan-def-check scan-place \
+             scan-place-swapped mbist-gates mbist-fault mbist-reset-gates project-checks
 
 own-checks: layout-top
 	$(MAKE) -k $(OWN_CHECKS)

@@ -17,7 +17,7 @@ SCAN_TOP   ?= $(GATESIM_TOP)
 SCAN_SLICE ?= $(GATESIM_SLICE)
 SCAN_MAP   ?= $(SCAN_DIR)/cells.tsv
 
-.PHONY: scan-views scan-def-check scan-place scan-place-run scan-place-swapped mbist-fault
+.PHONY: scan-views scan-def-check scan-place scan-place-run scan-place-swapped mbist-fault mbist-reset-gates
 
 scan-views:
 	$(PYTHON3) scripts/scan_map.py $(SCAN_TOP) $(SCAN_SLICE) $(SCAN_DIR)
@@ -115,3 +115,11 @@ mbist-fault: gatesim-inputs
 	    +fakeram_stuck=$(MBIST_FAULT_MACRO) +fakeram_stuck_word=$(MBIST_FAULT_WORD) \
 	    +fakeram_stuck_bit=$(MBIST_FAULT_DATA) +fakeram_stuck_value=$(MBIST_FAULT_VALUE) \
 	    +expect_pass=$$(printf '%014x' $$(( (1 << 56) - 1 - (1 << $(MBIST_FAULT_BIT)) ))))
+
+# The status reads across a core reset of mbist-reset, with its fault, on the
+# netlists. The sweeps are coarser than on the RTL to keep the run short.
+MBIST_RESET_GATES_SWEEP ?= +select_step=9 +end_step=48 +end_tck_last=1
+
+mbist-reset-gates: gatesim-inputs
+	$(call gatesim_run,mbist_reset,tests/mbist/mbist_reset_tb.sv,MBIST PASS,\
+	    $(MBIST_RESET_FAULT) $(MBIST_RESET_GATES_SWEEP))
