@@ -13,7 +13,7 @@ BENCH_DIR    := $(BUILD)/bench
 BENCH_DESIGN ?= designs/mcr_top.json
 BENCH_RTL    := $(shell $(PYTHON3) -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))' 2>/dev/null)
 BENCH_MODELS := $(wildcard sim/*.v sim/*.sv)
-BENCH_FILES  := model/mcr_model.sv tb/mcr_tb.sv
+BENCH_FILES  := $(shell $(PYTHON3) -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_PERIOD := 1.176
 BENCH_TESTS  := workload core_reset tap_reset all_slices cfg_storm edit_rewrite alloc_edge \
                 long_packets many_copies hv_reset mbist_traffic cfg_order stats
@@ -27,7 +27,7 @@ VERILATOR_BIN = $(BENCH_DIR)/verilator/obj/mcr_tb
 
 .PHONY: bench bench-one bench-run bench-sources xprop
 
-bench-sources:
+bench-sources: $(BENCH_RTL) $(BENCH_FILES)
 	@test -n "$(BENCH_RTL)" || { echo "bench: no RTL list read from $(BENCH_DESIGN)"; exit 1; }
 	@for file in $(BENCH_RTL) $(BENCH_FILES); do test -f $$file || { echo "bench: $$file missing"; exit 1; }; done
 
@@ -115,29 +115,38 @@ xprop: bench-sources
 	exit $$status
 
 # ============================================================================
-# Identification code of release 1.1
+# MBIST status across a core reset
 # ============================================================================
-# The bench of release 1.1's patched copy reads IDCODE in the tap_reset run.
-# It must pass on the patched RTL with version 2, and fail on release 1.0's
-# RTL, which still reads version 1.
-IDCODE_TB_DIR ?= $(BENCH_DIR)/idcode
+# MBIST_STAT reads with a core reset pulled during the read and at the end of
+# a test, on one planted memory fault. Any read that shows done must show
+# exactly the fault's pass bits. MBIST_RESET_RTL takes another RTL list, such
+# as that of an older release.
+MBIST_RESET_DIR     ?= $(BENCH_DIR)/mbist_reset
+MBIST_RESET_RTL     ?= $(BENCH_RTL)
+MBIST_RESET_THREADS ?= 4
+MBIST_RESET_MACRO   ?= u_slice3.u_list.u_macro
+MBIST_RESET_WORD    ?= 113
+MBIST_RESET_DATA    ?= 18
+MBIST_RESET_VALUE   ?= 0
+MBIST_RESET_BIT     ?= 27
+MBIST_RESET_FAULT    = +fakeram_stuck=$(MBIST_RESET_MACRO) +fakeram_stuck_word=$(MBIST_RESET_WORD) \
+                       +fakeram_stuck_bit=$(MBIST_RESET_DATA) +fakeram_stuck_value=$(MBIST_RESET_VALUE) \
+                       +expect_pass=$$(printf '%014x' $$(( (1 << 56) - 1 - (1 << $(MBIST_RESET_BIT)) )))
 
-.PHONY: idcode-versions
+.PHONY: mbist-reset
 
-idcode-versions: eco-copy
-	@mkdir -p $(IDCODE_TB_DIR)
-	@rtl_new=$$($(PYTHON3) -c 'import json; print(" ".join(json.load(open("$(IDCODE_DESIGN)"))["files"]))'); \
-	rtl_old=$$($(PYTHON3) -c 'import json; print(" ".join(json.load(open("designs/mcr_top.json"))["files"]))'); \
-	$(POPPY) sim --timescale 1ns/1ps $(BENCH_MODELS) $$rtl_new model/mcr_model.sv $(IDCODE_COPY)/tb/mcr_tb.sv \
-	    --top mcr_tb +test=tap_reset > $(IDCODE_TB_DIR)/release_1.1.log 2>&1; new=$$?; \
-	$(POPPY) sim --timescale 1ns/1ps $(BENCH_MODELS) $$rtl_old model/mcr_model.sv $(IDCODE_COPY)/tb/mcr_tb.sv \
-	    --top mcr_tb +test=tap_reset > $(IDCODE_TB_DIR)/release_1.0.log 2>&1; \
-	status=0; \
-	if [ $$new -eq 0 ] && tail -n 1 $(IDCODE_TB_DIR)/release_1.1.log | grep -qx 'BENCH PASS' \
-	   && grep -qx 'IDCODE 2a3c5001' $(IDCODE_TB_DIR)/release_1.1.log; then \
-	  echo "PASS idcode-versions: the patched RTL reads 2a3c5001"; \
-	else echo "FAIL idcode-versions: the patched RTL, see $(IDCODE_TB_DIR)/release_1.1.log"; status=1; fi; \
-	if grep -q '^BENCH FAIL .*IDCODE read 1a3c5001' $(IDCODE_TB_DIR)/release_1.0.log; then \
-	  echo "PASS idcode-versions: release 1.0's RTL fails the check with 1a3c5001"; \
-	else echo "FAIL idcode-versions: release 1.0's RTL passed the patched bench, see $(IDCODE_TB_DIR)/release_1.0.log"; status=1; fi; \
-	exit $$status
+mbist-reset: $(MBIST_RESET_RTL)
+	@test -n "$(MBIST_RESET_RTL)" || { echo "mbist-reset: no RTL list read from $(BENCH_DESIGN)"; exit 1; }
+	@mkdir -p $(MBIST_RESET_DIR)
+	@printf '%s\n' $(BENCH_MODELS) $(MBIST_RESET_RTL) tests/mbist/mbist_reset_tb.sv > $(MBIST_RESET_DIR)/files.f
+	@log=$(MBIST_RESET_DIR)/run.log; start=$$(date +%s); \
+	$(POPPY) sim --timescale 1ns/1ps --threads $(MBIST_RESET_THREADS) +incdir+tests/scan \
+	    -f $(MBIST_RESET_DIR)/files.f --top mbist_reset_tb $(MBIST_RESET_FAULT) > $$log 2>&1; \
+	code=$$?; seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(done first read|reset during|reset at the end)' $$log; \
+	grep -E 'FAIL|ERROR' $$log | head -n 20; \
+	if [ $$code -eq 0 ] && tail -n 1 $$log | grep -qx 'MBIST PASS' && ! grep -qE 'FAIL|ERROR' $$log; then \
+	  echo "mbist-reset: pass in $$seconds s, see $$log"; \
+	else \
+	  echo "mbist-reset: FAIL in $$seconds s, exit $$code, see $$log"; exit 1; \
+	fi
