@@ -121,20 +121,26 @@ A data packet (ing_cfg = 0) is stored whole in the slice's cell buffer and
 then replicated ing_copies times. The copies follow the replication list
 from node ing_head (section 5). The following special cases apply.
 
-============================== ==============================================
-Case                           Outcome
-============================== ==============================================
-ing_copies = 0                 Every cell is accepted and dropped. No entry is
-                               taken and no copy is sent. stat_event[3].
-More than 144 cells            Cells past the 144th are accepted and dropped,
-                               and at eop the whole packet is dropped and its
-                               entries are freed at once. stat_event[2].
-Cell without sop outside a     Accepted and dropped. stat_event[5].
-packet
-sop inside an open packet      The open packet is dropped as if it had ended,
-                               its entries are freed, and the new packet
-                               starts. stat_event[5].
-============================== ==============================================
+================================== ==========================================
+Case                               Outcome
+================================== ==========================================
+ing_copies = 0                     Every cell is accepted and dropped. No
+                                   entry is taken and no copy is sent.
+                                   stat_event[3].
+More than 144 cells (data packet)  Cells past the 144th are accepted and
+                                   dropped, and at eop the whole packet is
+                                   dropped and its entries are freed at once.
+                                   stat_event[2].
+Cell without sop outside a packet  Accepted and dropped. stat_event[5].
+sop inside an open packet          The open packet is dropped as if it had
+                                   ended, its entries are freed, and the new
+                                   packet starts. stat_event[5].
+================================== ==========================================
+
+Where two rows apply, a packet with ing_copies = 0 gets stat_event[3] at its
+sop, also when it has more than 144 cells, and stat_event[5] as well if a sop
+cuts it. A packet of more than 144 cells that a sop cuts gets stat_event[5]
+only.
 
 4.2 Flow control
 ----------------
@@ -144,8 +150,10 @@ one-cell skid buffer, so it falls a cycle ahead of the condition that stops
 the writer. It is low while the slice is in reset (section 10), while no cell
 buffer entry is free, while the new-packet queue is full, and while
 bist_quiesce is high and no packet is open. While a configuration cell is
-forwarded to the top, at most one further cell is taken and held. ing_ready
-never depends on ing_valid in the same cycle.
+forwarded to the top, at most two further cells are taken and held. ing_ready
+never depends on ing_valid in the same cycle. A slice can take a new sop at
+the edge after the one at which it first samples bist_quiesce high, and none
+later while bist_quiesce stays high.
 
 An eop cell taken at edge H is written at H + 1, and on an idle slice the
 first cell of its first copy leaves 12 cycles after H.
@@ -158,7 +166,7 @@ as 32-bit words, word w of a cell being ``data[32w+31:32w]``, at most one word
 a cycle. A cell carries 16 words, and the eop cell ceil(ing_bytes / 4)
 words. cfgf_last marks the last word of the packet. A configuration packet cut
 by a sop ends with the words it has forwarded, its last forwarded word marked
-cfgf_last.
+cfgf_last. A configuration packet of any length is forwarded whole.
 
 The words form commands, as the following table shows. A command cut short
 by the end of its packet is dropped without a write.
@@ -167,8 +175,9 @@ by the end of its packet is dropped without a write.
 Word         Field                     Meaning
 ============ ========================= ======================================
 Command      [31:24] slice mask        Bit s selects slice s
-             [23:22] opcode            00 no operation, 01 list node write,
-                                       10 edit record write, 11 no operation
+             [23:22] opcode            00 and 11 no operation, with no data
+                                       word, 01 list node write, 10 edit
+                                       record write
              [21:8]                    Reserved, ignored
              [7:0] index               Node or record index
 List data    [7:0] next                Next node index
@@ -180,8 +189,9 @@ Edit data    4 words                   Word j holds record bits 32j+31:32j
 
 A data packet that follows a configuration packet on the same ingress stream
 is replicated with every node and record that the configuration packet
-wrote: the slice takes no sop cell until the writes of its forwarded
-configuration packet have reached its memories. Between different ingress
+wrote: the slice may take and hold the next sop (section 4.2) but starts no
+packet until the writes of its forwarded configuration packet have reached
+its memories. Between different ingress
 streams the order of configuration writes and passes is free.
 
 5 Replication
@@ -195,8 +205,9 @@ and the edit record index, as in the list data word of section 4.3. Copy k
 (k = 1 to C) of a packet with head H uses node N(k), where N(1) = H and
 N(k+1) is the next field of node N(k). Copy k goes to the port of node N(k)
 and is edited by the record that node names. Each copy's record is read
-ahead of the copy, at least four cycles after its pass is granted and at most
-three copies ahead of it.
+ahead of the copy, at least four cycles after its pass is granted, and for
+copy k of the slice's output no earlier than two cycles before the first cell
+of copy k - 3 of the slice leaves.
 
 The copies of one packet leave in list order. Copies of different packets of
 one slice may interleave in any order, but the cells of one copy are
@@ -268,7 +279,9 @@ first word of a packet to the word marked cfgf_last. For each command it
 sends the command's data words to every slice that the mask selects, on the
 cfg_wr bus, one word a cycle, with cfg_wr_word counting from 0. The slice's
 configuration writer gathers the words and writes a list node or a whole edit
-record in one cycle after its last word.
+record in one cycle after its last word. A list node is written from word 0.
+An edit record is written only when its words 0 to 3 arrive in order for one
+index. A word out of order abandons the record without a write.
 
 8 Memory BIST
 =============
@@ -279,9 +292,13 @@ record in one cycle after its last word.
 A start from the TAP (section 11) raises bist_quiesce to every slice. Each
 slice then finishes the packet it is receiving, takes no new sop, finishes
 forwarding any configuration packet, replicates every stored packet and
-sends every copy. The decoder keeps working until every forwarded
-configuration packet is written. A slice raises bist_idle when it holds no
-packet, descriptor, copy or configuration word. When every slice is idle and
+sends every copy. A slice can take a new sop at the edge after the one at
+which it first samples bist_quiesce high, and none later while bist_quiesce
+stays high. No slice takes a new sop from the eighth core_clk cycle after
+the rising edge of tck that leaves the Update-DR of a start. The decoder
+keeps working until every forwarded configuration packet is written. While
+bist_quiesce is high, a slice raises bist_idle when it holds no packet,
+descriptor, copy or configuration word. When every slice is idle and
 the decoder is idle, the controller raises bist_mode and runs its March test
 on all 56 memories at once.
 
@@ -304,6 +321,10 @@ bist_mode stays high after the test, and the list and edit contents are
 lost. Every word of every memory then holds all ones, the background of the
 second pass, until it is written again. Traffic resumes after a core reset
 and a new configuration.
+
+A core reset stops a running test and clears its result. The memories keep
+what the test wrote, and MBIST_STAT then reads running 0 and done 0
+(section 11.2).
 
 9 Statistics
 ============
@@ -333,8 +354,8 @@ core_rst_n is synchronized on both edges by a two-flop synchronizer in the
 top and in each slice, so the core logic enters and leaves reset on a clock
 edge, two or three cycles after the pin changes. core_rst_n must stay low
 for at least four cycles. While the synchronized reset is active, ing_ready,
-copy_valid, copy_up, cfgf_valid, bist_idle and stat_event are low, and no
-input is taken. Slices may leave reset one cycle apart. In test_mode each
+copy_valid, copy_up, cfgf_valid, bist_idle, bist_fail and stat_event are low,
+and no input is taken. Slices may leave reset one cycle apart. In test_mode each
 synchronizer's first stage is bypassed: the pin reaches its last flop
 directly, and the core enters and leaves reset one clock after the pin.
 
@@ -353,6 +374,7 @@ in every cycle, through a core reset too.
 trst_n resets the TAP asynchronously, also with tck stopped. The TAP then
 holds IDCODE in its instruction register and no MBIST request. A TAP reset
 alone leaves traffic running, and a core reset alone leaves the TAP running.
+A TAP reset does not stop a test that has started.
 
 11 TAP
 ======
@@ -368,7 +390,8 @@ selects BYPASS.
 Code     Name        DR bits  Data register
 ======== =========== ======== =================================================
 0001     IDCODE      32       Captures the identification code
-1000     MBIST_CTRL  1        Update with 1 starts MBIST
+1000     MBIST_CTRL  1        Update with 1 starts MBIST, once after each
+                                  core reset
 1001     MBIST_STAT  58       Captures {pass[55:0], done, running}
 1010     STAT_SEL    6        Update selects counter 8s + e
 1011     STAT_READ   48       Captures the selected counter
@@ -384,25 +407,42 @@ bit 0 set. Each release has its own version, as the following table gives.
 Version  Release      Identification code
 ======== ============ ============================================
 1        1.0          0x1A3C5001
-2        1.1          0x2A3C5001
+2        1.1, 1.2     0x2A3C5001
 ======== ============ ============================================
 
-Release 1.1 has the same function, ports and timing as release 1.0, and
-differs only in the version. A tester or driver tells them apart by the
-identification code: after a TAP reset it shifts 32 bits out of the IDCODE
-register (Capture-DR, then Shift-DR), and bits 31:28 give the version.
-Nothing else that the block presents differs between the two.
+Release 1.1 has the same function, ports and timing as release 1.0 and
+differs only in the version. Release 1.2 differs from release 1.1 only in
+what MBIST_STAT and STAT_READ read around a core reset (section 11.2), and
+keeps version 2. A tester or driver tells release 1.0 from the later ones by
+the identification code: after a TAP reset it shifts 32 bits out of the
+IDCODE register (Capture-DR, then Shift-DR), and bits 31:28 give the
+version.
 
 11.2 Crossings
 --------------
 
 Each TAP action that reaches core_clk (MBIST start and counter select) is a
 request and acknowledge pair through two-flop synchronizers, with its data
-held stable while the request is high. An MBIST start updated while
-core_rst_n has been low for at least four tck cycles is kept, and the test
-starts once the core has left reset. An update of STAT_SEL copies the
-selected counter into a holding register of the core, and STAT_READ captures
-that register. The TAP must spend at least four tck cycles (in Run-Test/Idle,
-for example) between the update of STAT_SEL and the capture of STAT_READ.
-running and done reach the tck domain through two-flop synchronizers, and the
-pass bits are read only once done is seen, when they no longer change.
+held stable while the request is high. Both acknowledges are high while the
+core is in reset. An MBIST start or a STAT_SEL updated while core_rst_n has
+been low for at least four tck cycles is kept, and served once the core has
+left reset.
+
+An update of STAT_SEL copies the selected counter into a holding register of
+the core, and STAT_READ captures that register. The TAP must spend at least
+four tck cycles (in Run-Test/Idle, for example) between the update of
+STAT_SEL and the capture of STAT_READ. The holding register takes no reset,
+so a core reset never changes it. A selection whose request meets a core
+reset is acknowledged without a copy, and STAT_READ then reads the register
+as the reset left it, which can be an earlier value. After power-up
+STAT_READ is undefined until the first selection has been copied. The
+counters are cleared by the core reset, so a counter is selected again after
+one.
+
+running and done reach the tck domain through two-flop synchronizers. The
+TAP copies the pass bits at the first rising edge of tck at which the
+synchronized done reads 1, and MBIST_STAT shows done three tck cycles later,
+so a capture that shows done 1 shows the pass bits of the test that set it.
+After a core reset, a capture of MBIST_STAT at the fourth rising edge of tck
+after the core enters reset, or later, reads running 0, done 0 and pass 0.
+An earlier capture can still read the state from before the reset.

@@ -161,7 +161,7 @@ taken again at once, whatever the other entries hold. A packet is stored whole
 before its first pass.
 
 The buffer takes one access a cycle, a body write or a copy read. When both
-wait they alternate. The longest packet is 144 cells (9,216 bytes).
+wait they alternate. The longest stored packet is 144 cells (9,216 bytes).
 
 2.4 Header editor
 -----------------
@@ -275,8 +275,9 @@ word a cycle on the cfg_wr bus. The configuration writer of each selected
 slice writes the node or record in the cycle after its last word.
 
 A data packet that follows a configuration packet on the same ingress stream
-is replicated with the new nodes and records. To ensure this, the slice takes
-no sop for 8 cycles after the top takes the configuration packet's last word.
+is replicated with the new nodes and records. To ensure this, the slice holds
+back the next sop for 8 cycles after the top takes the configuration packet's
+last word.
 The decoder puts the packet's last data word on cfg_wr at most 3 cycles after
 it takes that word, the slice registers cfg_wr in one more cycle, and the
 writer writes in the next, so the last write lands within 5 of the 8 cycles.
@@ -299,8 +300,11 @@ The TAP holds the IDCODE, BYPASS, MBIST and statistics registers of
 Annaba-MCR ports and registers, section 11. Each action that passes from tck
 to core_clk (MBIST start and counter select) is a request and acknowledge pair
 through two-flop synchronizers, with its data held steady while the request
-is high. running and done reach tck through two-flop synchronizers, and the
-pass bits are read only after done, when they no longer change.
+is high. running and done reach tck through two-flop synchronizers. The TAP
+copies the pass bits when the synchronized done first reads 1 and shows done
+only after it has read 1 a full tck cycle past the copy, because a core reset
+clears the pass bits two tck edges before the synchronized done falls. The
+counter snapshot takes no reset, for the same reason.
 
 4 Clocks, resets and modes
 ==========================
@@ -627,6 +631,9 @@ The test starts only on a quiet block, in the following steps:
    bist_idle when it holds no packet, descriptor, copy or configuration word.
 5. When every slice and the decoder are idle, the controller raises bist_mode
    and runs the test.
+
+No slice takes a new sop from the eighth core_clk cycle after the rising
+edge of tck that leaves the Update-DR of a start.
 
 The limit of 50,000 clocks counts from the rise of bist_mode. The drain before
 it is not counted. It lasts as long as the stored copies take to leave, at

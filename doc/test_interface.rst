@@ -340,9 +340,14 @@ Step Action                         tms and tdi
                                     the last), then tms 1, 0. Repeat until done
 ==== ============================== ============================================
 
+The design takes one start after each core reset, and a later start is
+acknowledged and ignored, with MBIST_STAT keeping the first test's result. A
+further test therefore repeats step 1, the core reset, before its start.
+
 The MBIST_STAT data register holds 58 bits, which leave on tdo from bit 0
 on, as the following table shows. The pass bits read 0 until done is set,
-and they no longer change once it is.
+and they no longer change once it is. A capture that shows done 1 shows the
+pass bits of the test that set it.
 
 ========= ============= ======================================================
 DR bit    Name          Meaning
@@ -352,8 +357,12 @@ DR bit    Name          Meaning
 2 to 57   pass[0..55]   DR bit 2 + i is pass[i], 1 when memory i had no miss
 ========= ============= ======================================================
 
-After the test the list and edit memories have lost their contents, and
-traffic resumes only after a core reset and a new configuration. On the
+A core reset stops a running test and clears its result. A capture at the
+fourth rising edge of tck after the core enters reset, or later, reads
+running 0, done 0 and pass 0, and an earlier one can still read the state
+from before the reset (Annaba-MCR ports and registers, section 11.2). After
+the test the list and edit memories have lost their contents, and traffic
+resumes only after a core reset and a new configuration. On the
 netlists of section 6
 done was first captured 6,871 core clocks after the start and was not yet
 set at 4,728, against the specification's limit of 50,000.
