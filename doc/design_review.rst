@@ -80,8 +80,8 @@ N1   As reported, a zero minimum input    Medium as Not taken. Port delays count
                                                     from the first placement, with taps,
                                                     tree and hold buffers (section
                                                     10.1).
-O1   A configuration packet is followed   Medium    The slice takes no sop for 8 cycles  +test=cfg_order
-     by a data packet on the same ingress           after the top takes the
+O1   A configuration packet is followed   Medium    The slice holds back the next sop    +test=cfg_order
+     by a data packet on the same ingress           for 8 cycles after the top takes the
      stream. The list write races the               configuration packet's last word,
      data packet's first pass, and the              which covers the decoder's 3 cycles
      plan left the outcome open.                    and the writer's cycle (section
@@ -136,6 +136,16 @@ C7   Test mode after RTL freeze. The      Medium    The bypass selects the pin i
      with every flop unknown.                       patterns lead the pin by one clock.
                                                     At start-up one edge with the pin
                                                     low clears each last flop.
+C8   A core reset near a capture of       High      The TAP copies the pass bits at the  make mbist-reset on the
+     MBIST_STAT after a test. The reset             first tck edge at which the          RTL and the netlists,
+     clears the fail flags at once, and             synchronized done reads 1 and shows  the sign-off's crossing
+     the synchronized done falls two tck            done three edges later. The counter  check
+     edges later, so the capture reads              snapshot takes no reset, and its
+     done 1 with every pass bit set,                acknowledge leaves reset high
+     also with a faulty memory. The                 (Annaba-MCR ports and registers,
+     statistics snapshot is cleared                 section 11.2).
+     under a capture of STAT_READ in the
+     same way.
 ==== ==================================== ========= ==================================== ========================
 
 3 Coverage
@@ -163,7 +173,9 @@ project has no ATPG. The results are kept with the records of the runs.
 ============
 
 The RTL is frozen at commit eb12b71: the files under rtl/ that the design
-descriptions of both levels list, as they stand there. The last changes
+descriptions of both levels list, as they stand there. rtl/ stays as it was
+released in 1.0, and later releases change the top's RTL only by patches in
+eco/, which make applies in order to a copy. The last changes
 before the freeze made every assertion wait for the pin's reset as well as
 the synchronized one, and restored the decoder's one-hot grant and the
 statistics unit's carry assertions (run 17). From the freeze on, an RTL
@@ -177,4 +189,9 @@ Commit  Change                                        Reason
 72d0512 The test-mode reset bypass selects the pin    Flat timing of run 21:
         into each synchronizer's last flop instead    setup -156 ps at SS in
         of driving the core (case C7)                 shift and capture (run 22)
+57c3c1e eco/idcode.patch: IDCODE version 2            Release 1.1 (run 28)
+        (0x2A3C5001)
+ca6800b eco/status.patch: the TAP's copy of the pass  Case C8, a failing read
+        bits and the snapshot without reset (case     in make mbist-reset on
+        C8)                                           release 1.1 (run 29)
 ======= ============================================= ==========================
