@@ -138,14 +138,14 @@ C7   Test mode after RTL freeze. The      Medium    The bypass selects the pin i
                                                     low clears each last flop.
 C8   A core reset near a capture of       High      The TAP copies the pass bits at the  make mbist-reset on the
      MBIST_STAT after a test. The reset             first tck edge at which the          RTL and the netlists,
-     clears the fail flags at once, and             synchronized done reads 1 and shows  the sign-off's crossing
-     the synchronized done falls two tck            done three edges later. The counter  check
-     edges later, so the capture reads              snapshot takes no reset, and its
-     done 1 with every pass bit set,                acknowledge leaves reset high
-     also with a faulty memory. The                 (Annaba-MCR ports and registers,
-     statistics snapshot is cleared                 section 11.2).
-     under a capture of STAT_READ in the
-     same way.
+     clears the fail flags at once, and             synchronized done reads 1 and shows  make stat-reset on the
+     the synchronized done falls two tck            done three edges later. The counter  RTL, the sign-off's
+     edges later, so the capture reads              snapshot takes no reset, a select    crossing check
+     done 1 with every pass bit set, also           still requested when the core leaves
+     with a faulty memory. The statistics           reset is copied again, and the TAP
+     snapshot is cleared under a capture            captures the snapshot only while its
+     of STAT_READ in the same way.                  request is low (Annaba-MCR ports and
+                                                    registers, section 11.2).
 ==== ==================================== ========= ==================================== ========================
 
 3 Coverage

@@ -423,21 +423,22 @@ version.
 
 Each TAP action that reaches core_clk (MBIST start and counter select) is a
 request and acknowledge pair through two-flop synchronizers, with its data
-held stable while the request is high. Both acknowledges are high while the
-core is in reset. An MBIST start or a STAT_SEL updated while core_rst_n has
-been low for at least four tck cycles is kept, and served once the core has
-left reset.
+held stable while the request is high. The MBIST acknowledge is high while
+the core is in reset, so an MBIST start updated while core_rst_n has been low
+for at least four tck cycles is kept, and served once the core has left
+reset. A counter select is always served, once the core is out of reset.
 
 An update of STAT_SEL copies the selected counter into a holding register of
 the core, and STAT_READ captures that register. The TAP must spend at least
 four tck cycles (in Run-Test/Idle, for example) between the update of
-STAT_SEL and the capture of STAT_READ. The holding register takes no reset,
-so a core reset never changes it. A selection whose request meets a core
-reset is acknowledged without a copy, and STAT_READ then reads the register
-as the reset left it, which can be an earlier value. After power-up
-STAT_READ is undefined until the first selection has been copied. The
-counters are cleared by the core reset, so a counter is selected again after
-one.
+STAT_SEL and the capture of STAT_READ. A selection that is updated during a
+core reset, or whose copy meets one, is copied again once the core has left
+reset, so STAT_READ gives the selected counter as it was before the reset or
+as the reset left it (0). While a selection waits for the core, STAT_READ
+reads 0. The holding register takes no reset, and a core reset never changes
+it under a capture. After power-up STAT_READ is undefined until the first
+selection has been copied. The counters are cleared by the core reset, so a
+counter is selected again after one.
 
 running and done reach the tck domain through two-flop synchronizers. The
 TAP copies the pass bits at the first rising edge of tck at which the

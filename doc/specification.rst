@@ -304,7 +304,9 @@ is high. running and done reach tck through two-flop synchronizers. The TAP
 copies the pass bits when the synchronized done first reads 1 and shows done
 only after it has read 1 a full tck cycle past the copy, because a core reset
 clears the pass bits two tck edges before the synchronized done falls. The
-counter snapshot takes no reset, for the same reason.
+counter snapshot takes no reset, for the same reason, and the TAP captures it
+only while its request is low, because a request still high when the core
+leaves a reset is copied again.
 
 4 Clocks, resets and modes
 ==========================

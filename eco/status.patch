@@ -1,14 +1,13 @@
 --- a/rtl/mcr_stats.sv
 +++ b/rtl/mcr_stats.sv
-@@ -231,22 +231,30 @@
+@@ -231,22 +231,29 @@
      end
    end
  
 +  // The snapshot takes no reset, so that a core reset never changes it
-+  // under a capture of the TAP. The acknowledge leaves reset high, so that a
-+  // request still held by the TAP across a core reset is not sampled again
-+  // while the TAP may already read the register: the snapshot changes only
-+  // between a request and its acknowledge.
++  // under a capture of the TAP. A request still high when the core leaves
++  // reset is served again. Such a copy ends within a few cycles of the
++  // request's fall, and the TAP reads the snapshot only after that fall.
 +  always_ff @(posedge clk) begin
 +    if (select_valid_q) begin
 +      {snapshot_carry_q, snapshot_count} <= selected;
@@ -26,7 +25,7 @@
 -      snapshot_count   <= '0;
 +      select_valid_q <= 1'b0;
 +      sample_valid_q <= 1'b0;
-+      snapshot_ack   <= 1'b1;
++      snapshot_ack   <= 1'b0;
      end else begin
        select_valid_q <= select;
        sample_valid_q <= select_valid_q;
@@ -84,16 +83,21 @@
    // Data registers
    // --------------------------------------------------------------------------
    // One shift register serves every data register. tdi enters at the
-@@ -118,7 +151,7 @@
+@@ -117,9 +150,10 @@
+   logic [5:0]  dr_top;
    logic        stat_stable;
  
-   // The counter snapshot is read only while no request is waiting for its
+-  // The counter snapshot is read only while no request is waiting for its
 -  // acknowledge, and the pass bits only once done is seen.
-+  // acknowledge, and the pass bits only from the TAP's own copy.
-   assign stat_stable = !stat_req || stat_ack;
+-  assign stat_stable = !stat_req || stat_ack;
++  // The counter snapshot is read only while no request is high. A core reset
++  // after the acknowledge can start a second copy until the request is seen
++  // low, which ends within a few core_clk cycles of the request's fall.
++  assign stat_stable = !stat_req;
  
    always_comb begin
-@@ -133,7 +166,7 @@
+     dr_capture = '0;
+@@ -133,7 +167,7 @@
          dr_top = 6'd0;
        end
        IR_MBIST_STAT: begin

@@ -133,13 +133,13 @@ reason = "the TAP copies the pass bits at the first tck edge at which done reads
 scheme = "qualified"
 from   = ["u_stats.snapshot_count"]
 to     = ["u_tap.dr_shift_q"]
-reason = "the snapshot takes no reset and changes only between a request and its acknowledge, which leaves a core reset high so that a request held across the reset is not sampled again; the TAP captures it only while no request waits for that acknowledge, which reaches tck through its synchronizer"
+reason = "the snapshot takes no reset and is written only in the two core_clk cycles after the synchronized request is taken, also when the core leaves a reset with that request still high, so every write ends a few core_clk cycles after the TAP drops its request; the TAP captures it only while its request is low, from the next tck edge on"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tap.stat_index"]
 to     = ["u_stats.select_q"]
-reason = "the TAP holds the counter index while its request waits, and the statistics unit takes it only when that request arrives through its synchronizer"
+reason = "the TAP holds the counter index while its request is high and changes it only with a new request, a tck cycle or more after the last one fell, and the statistics unit takes it only while that request reads high through its synchronizer"
 
 [[crossing]]
 scheme = "other"

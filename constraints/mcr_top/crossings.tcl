@@ -25,7 +25,7 @@ set_false_path -hold -from [get_cells u_tap.stat_index*] -to [get_clocks core_cl
 # ============================================================================
 # Acknowledges and the running and done flags enter two-flop synchronizers.
 # The counter snapshot is held while the TAP's shift register captures it,
-# behind its acknowledge. The pass bits are held while the TAP copies them,
+# which it does only while its request is low. The pass bits are held while the TAP copies them,
 # at the first edge at which the synchronized done reads 1; the TAP reports
 # done only once that done still reads 1 a tck cycle after the copy.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_tck
