@@ -153,7 +153,9 @@ bist_quiesce is high and no packet is open. While a configuration cell is
 forwarded to the top, at most two further cells are taken and held. ing_ready
 never depends on ing_valid in the same cycle. A slice can take a new sop at
 the edge after the one at which it first samples bist_quiesce high, and none
-later while bist_quiesce stays high.
+later outside an open packet while bist_quiesce stays high. A sop inside an
+open packet is still taken, cuts that packet (section 4.1), and starts one
+that the slice then finishes.
 
 An eop cell taken at edge H is written at H + 1, and on an idle slice the
 first cell of its first copy leaves 12 cycles after H.
@@ -290,12 +292,12 @@ index. A word out of order abandons the record without a write.
 ------------
 
 A start from the TAP (section 11) raises bist_quiesce to every slice. Each
-slice then finishes the packet it is receiving, takes no new sop, finishes
-forwarding any configuration packet, replicates every stored packet and
-sends every copy. A slice can take a new sop at the edge after the one at
-which it first samples bist_quiesce high, and none later while bist_quiesce
-stays high. No slice takes a new sop from the eighth core_clk cycle after
-the rising edge of tck that leaves the Update-DR of a start. The decoder
+slice then finishes the packet it is receiving, takes no new sop outside a
+packet, finishes forwarding any configuration packet, replicates every
+stored packet and sends every copy. The last new sop that a slice takes
+after it samples bist_quiesce is given in section 4.2. No slice takes a new
+sop outside a packet from the eighth core_clk cycle after the rising edge of
+tck that leaves the Update-DR of a start. The decoder
 keeps working until every forwarded configuration packet is written. While
 bist_quiesce is high, a slice raises bist_idle when it holds no packet,
 descriptor, copy or configuration word. When every slice is idle and
@@ -401,7 +403,7 @@ Code     Name        DR bits  Data register
 Bit 0 of each data register is the bit nearest tdo. The identification code
 holds the version in bits 31:28, the part number 0xA3C5 in bits 27:12, the
 manufacturer identity in bits 11:1 (0 until the integrator assigns one), and
-bit 0 set. Each release has its own version, as the following table gives.
+bit 0 set. The version of each release is given in the following table.
 
 ======== ============ ============================================
 Version  Release      Identification code

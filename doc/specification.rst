@@ -625,8 +625,9 @@ The test starts only on a quiet block, in the following steps:
 
 1. An update of MBIST_CTRL with 1 raises bist_quiesce to the slices.
 2. Each slice finishes the data or configuration packet that it is receiving
-   and then takes no sop. It does not stop inside a packet, because a half-taken
-   packet would stall the ingress pipe and keep the slice from becoming idle.
+   and then takes no new sop outside a packet. It does not stop inside a
+   packet, because a half-taken packet would stall the ingress pipe and keep
+   the slice from becoming idle.
 3. The decoder keeps running until every slice has stopped and every
    forwarded configuration packet is written.
 4. Each slice replicates its stored packets, sends their copies, and raises
@@ -634,8 +635,8 @@ The test starts only on a quiet block, in the following steps:
 5. When every slice and the decoder are idle, the controller raises bist_mode
    and runs the test.
 
-No slice takes a new sop from the eighth core_clk cycle after the rising
-edge of tck that leaves the Update-DR of a start.
+The latency from a start to the last new sop is given in Annaba-MCR ports
+and registers, section 8.1.
 
 The limit of 50,000 clocks counts from the rise of bist_mode. The drain before
 it is not counted. It lasts as long as the stored copies take to leave, at
