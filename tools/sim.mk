@@ -150,3 +150,32 @@ mbist-reset: $(MBIST_RESET_RTL)
 	else \
 	  echo "mbist-reset: FAIL in $$seconds s, exit $$code, see $$log"; exit 1; \
 	fi
+
+# ============================================================================
+# Counter select across a core reset
+# ============================================================================
+# A STAT_SEL of counter A after one of counter B, with a core reset pulled at
+# each core clock offset from -12 to 12 around the update, at three tck
+# phases. STAT_READ must give A's count from before the reset or 0.
+# STAT_RESET_RTL takes another RTL list, such as that of an older patch.
+STAT_RESET_DIR     ?= $(BENCH_DIR)/stat_reset
+STAT_RESET_RTL     ?= $(BENCH_RTL)
+STAT_RESET_THREADS ?= 2
+
+.PHONY: stat-reset
+
+stat-reset: $(STAT_RESET_RTL)
+	@test -n "$(STAT_RESET_RTL)" || { echo "stat-reset: no RTL list read from $(BENCH_DESIGN)"; exit 1; }
+	@mkdir -p $(STAT_RESET_DIR)
+	@printf '%s\n' $(BENCH_MODELS) $(STAT_RESET_RTL) tests/stat/stat_reset_tb.sv > $(STAT_RESET_DIR)/files.f
+	@log=$(STAT_RESET_DIR)/run.log; start=$$(date +%s); \
+	$(POPPY) sim --timescale 1ns/1ps --threads $(STAT_RESET_THREADS) --build-threads $(STAT_RESET_THREADS) \
+	    +incdir+tests/scan -f $(STAT_RESET_DIR)/files.f --top stat_reset_tb > $$log 2>&1; \
+	code=$$?; seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(sweep|plain reads)' $$log; \
+	grep -E 'FAIL|ERROR' $$log | head -n 20; \
+	if [ $$code -eq 0 ] && tail -n 1 $$log | grep -qx 'STAT PASS' && ! grep -qE 'FAIL|ERROR' $$log; then \
+	  echo "stat-reset: pass in $$seconds s, see $$log"; \
+	else \
+	  echo "stat-reset: FAIL in $$seconds s, exit $$code, see $$log"; exit 1; \
+	fi
