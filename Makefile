@@ -81,7 +81,7 @@ early:
 
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-slice ci-function-top ci-flow
-	$(MAKE) mbist-reset
+	$(MAKE) mbist-reset stat-reset
 
 # ============================================================================
 # Whole sign-off
@@ -115,7 +115,7 @@ signoff-top: layout-top
 
 # The own checks judge the routed netlists and layouts, the RTL, and both
 # levels' sign-off reports.
-OWN_CHECKS = xprop mbist-reset check-floorplan-slice scan-map-top scan-shift scan-def-check scan-place \
+OWN_CHECKS = xprop mbist-reset stat-reset check-floorplan-slice scan-map-top scan-shift scan-def-check scan-place \
              scan-place-swapped mbist-gates mbist-fault mbist-reset-gates project-checks
 
 own-checks: layout-top
