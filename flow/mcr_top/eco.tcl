@@ -258,6 +258,64 @@ proc split_slow_wires {share cell} {
     puts "nets over [format %.0f $limit] ps of slew given a midway repeater: $split"
 }
 
+# A repeater that the slew repair puts midway can be legalized far from the
+# middle where the spine is full, and its net then reads over the slew limit
+# on the detailed routes: split_wire83426 stood 70 um away on the test-mode
+# net, whose far load read 398 ps at SS in the sign-off of run 29. Each load
+# pin over this share of the limit on the detailed routes, read with the held
+# pins free, gets a repeater of its own midway from its net's driver.
+set routed_slew_share 0.85
+
+proc routed_slow_pins {share} {
+    set limit [expr {$share * 320.0}]
+    set dbu   [$::block getDbUnitsPerMicron]
+    set slow  {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            continue
+        }
+        set driver {}
+        set loads  {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                    set driver {}
+                    break
+                }
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set box [$driver getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        foreach load $loads {
+            set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+            if {$pin eq ""} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew <= $limit} {
+                continue
+            }
+            set box [$load getBBox]
+            set lx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set ly [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            lappend slow [list $pin [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}] $slew]
+        }
+    }
+    puts "load pins over [format %.0f $limit] ps of slew on detailed routes, held pins free: [llength $slow]"
+    foreach entry $slow {
+        lassign $entry pin x y slew
+        puts "  [get_full_name $pin] [format %.1f $slew] ps, repeater at [format %.1f $x] [format %.1f $y]"
+    }
+    return $slow
+}
+
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -317,8 +375,11 @@ puts "pins under [format %.1f $routed_hold_guard] ps of hold ([format %.1f $rout
 set data_low [routed_data_pins $routed_data_hold_margin $routed_data_setup_floor]
 puts "other register and slice data inputs under [format %.1f $routed_data_hold_margin] ps of hold on detailed routes: [llength $data_low]"
 lappend low {*}$data_low
+with_held_pins_free {
+    set slow [routed_slow_pins $routed_slew_share]
+}
 slice_clock_cells [lmap corner $scene_corners {slice_gap $corner}] "on detailed routes"
-if {[llength $low] > 0} {
+if {[llength $low] > 0 || [llength $slow] > 0} {
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -327,6 +388,11 @@ if {[llength $low] > 0} {
     foreach pin $low {
         insert_buffer -buffer_cell $scan_buffer_cell -load_pins $pin \
             -buffer_name routed_hold -net_name routed_hold
+    }
+    foreach entry $slow {
+        lassign $entry pin x y
+        insert_buffer -buffer_cell $hv_repeater_cell -load_pins $pin -location [list $x $y] \
+            -buffer_name routed_slew -net_name routed_slew
     }
     legalize_edits
     global_route -end_incremental
@@ -354,3 +420,6 @@ write_def $stage_dir/$design.def
 # ============================================================================
 extract_routed $stage_dir/$design.def $stage_dir/$design.spef
 report_timed_design $reports
+with_held_pins_free {
+    routed_slow_pins 1.0
+}
