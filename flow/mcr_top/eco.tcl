@@ -101,8 +101,9 @@ proc guard_pins {guard port_guard cell} {
 # inputs stood 2 ps over zero after the repair on global routes (top of
 # commit 7ace308), and the detailed routes of their clock trunk took that
 # and more; a slice input from a bus port read -0.5 ps at FF on the
-# detailed routes of the next top.
-proc routed_data_pins {margin setup_floor} {
+# detailed routes of the next top. The slices' inputs take a margin of
+# their own, since flat timing reads them worse than the slice's view.
+proc routed_data_pins {margin block_margin setup_floor} {
     set guarded {}
     foreach pin [guarded_pins] {
         dict set guarded [get_full_name $pin] 1
@@ -111,6 +112,7 @@ proc routed_data_pins {margin setup_floor} {
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} {
+            set limit $block_margin
             set iterms {}
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
@@ -119,6 +121,7 @@ proc routed_data_pins {margin setup_floor} {
                 }
             }
         } elseif {[$master isSequential]} {
+            set limit $margin
             set iterms [list [$inst findITerm D]]
         } else {
             continue
@@ -132,7 +135,7 @@ proc routed_data_pins {margin setup_floor} {
                 continue
             }
             set hold [get_property $pin slack_min]
-            if {$hold eq "INF" || $hold >= $margin} {
+            if {$hold eq "INF" || $hold >= $limit} {
                 continue
             }
             if {[[$iterm getNet] isDoNotTouch] || [get_property $pin slack_max] <= $setup_floor} {
@@ -372,8 +375,8 @@ foreach pin [guarded_pins] {
     }
 }
 puts "pins under [format %.1f $routed_hold_guard] ps of hold ([format %.1f $routed_port_hold_guard] ps from ports) on detailed routes: [llength $low]"
-set data_low [routed_data_pins $routed_data_hold_margin $routed_data_setup_floor]
-puts "other register and slice data inputs under [format %.1f $routed_data_hold_margin] ps of hold on detailed routes: [llength $data_low]"
+set data_low [routed_data_pins $routed_data_hold_margin $routed_slice_hold_margin $routed_data_setup_floor]
+puts "other register data inputs under [format %.1f $routed_data_hold_margin] ps and slice data inputs under [format %.1f $routed_slice_hold_margin] ps of hold on detailed routes: [llength $data_low]"
 lappend low {*}$data_low
 with_held_pins_free {
     set slow [routed_slow_pins $routed_slew_share]

@@ -215,3 +215,9 @@ set routed_port_hold_guard 22.0
 set routed_data_hold_margin 3.0
 set routed_data_setup_floor 40.0
 
+# The slices' data inputs read 4.3 ps worse in flat timing than in the
+# sign-off at FF, and this flow read them 5 ps or more better than the
+# sign-off: on the layout of run 29 three ingress data inputs stood at
+# -1.1 ps flat and +3.2 ps in the sign-off, where this flow read 8 ps or more
+set routed_slice_hold_margin 15.0
+
