@@ -929,7 +929,8 @@ Clock tree                  Tree buffers, leaf pads and the trunk   2,463
 Hold repair                 Ports into the slices and scan paths    9,626
                             of the statistics unit
 Hold guards                 Scan and bus inputs under their guard,  1,934
-                            data inputs under 3 ps once routed
+                            register inputs under 3 ps and slice
+                            inputs under 15 ps once routed
 Electrical repair           Slew, capacitance and long wires        2,862
 Total                                                               40,587
 =========================== ======================================= ========
@@ -944,9 +945,10 @@ inputs up to 12.6 ps better than the sign-off (run 16). The first
 header-vector stage's inputs come straight from the bus ports, whose budget
 the sign-off times without the clock's reconvergence credit, and take a
 guard of 30 ps (run 25). On the detailed routes, 280 guarded inputs under 5
-ps (22 ps from the ports) and 471 data inputs of the slices under 3 ps take
-one more buffer each, and five scan inputs named by the sign-off of run
-16 take one. The statistics unit's 2,304 counter flops sit
+ps (22 ps from the ports) and the slices' data inputs under 15 ps (551 in
+run 29, where flat timing read them 4.3 ps worse than the sign-off) take
+one more buffer each, and five scan inputs named by the sign-off of run 16
+take one. The statistics unit's 2,304 counter flops sit
 behind 56 clock gates and leaf pads, so that neighbours on a chain see
 different clock arrivals. Of the 9,626 repair buffers, about 6,190 pad
 inputs of the slices, 2,295 the statistics unit's scan inputs and 831 the
