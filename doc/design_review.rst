@@ -194,4 +194,7 @@ Commit  Change                                        Reason
 ca6800b eco/status.patch: the TAP's copy of the pass  Case C8, a failing read
         bits and the snapshot without reset (case     in make mbist-reset on
         C8)                                           release 1.1 (run 29)
+40424a4 eco/status.patch: a select that meets a core  Case C8, a failing read
+        reset is copied again, and the TAP captures   in make stat-reset on
+        the snapshot only while its request is low    ca6800b (run 29)
 ======= ============================================= ==========================

@@ -10,8 +10,8 @@ Annaba-MCR integration notes
 
 Annaba-MCR is handed to chip integration as one hardened block, mcr_top,
 which contains eight placements of the hardened slice mcr_slice. The
-current release is 1.1, whose top is release 1.0's routed top with a
-functional ECO (section 1.3), and whose slice is release 1.0's. ``make
+current release is 1.2, whose top is laid out from a patched copy of the
+released RTL (section 1.3), and whose slice is release 1.0's. ``make
 views`` builds every view of both levels from a clean checkout into
 build/views/, which is not part of the repository, and writes
 build/views/MANIFEST.txt with each file's level, corner or mode and the
@@ -40,11 +40,11 @@ Slice SDC      mcr_slice/mcr_slice_func.sdc     func       views, flow/views/sli
 Slice SDC      mcr_slice/mcr_slice_shift.sdc    shift      views, flow/views/slice_sdc.tcl
 Slice SDC      mcr_slice/mcr_slice_capture.sdc  capture    views, flow/views/slice_sdc.tcl
 Slice SDC      mcr_slice/mcr_slice_mbist.sdc    mbist      views, flow/views/slice_sdc.tcl
-Top GDS, with  mcr_top/mcr_top.gds              All        eco-idcode,
+Top GDS, with  mcr_top/mcr_top.gds              All        final-top,
 eight slices                                               flow/mcr_top/gds_merge.py
 Top LEF        mcr_top/mcr_top.lef              All        views, flow/views/top_lef.tcl
-Top netlist,   mcr_top/mcr_top.v                All        eco-idcode,
-with scan                                                  flow/mcr_top/eco_idcode.tcl
+Top netlist,   mcr_top/mcr_top.v                All        final-top,
+with scan                                                  flow/mcr_top/final.tcl
 Top SPEF       mcr_top/mcr_top.spef             SS and FF  views, flow/views/top_spef.tcl
 Top SDC        mcr_top/mcr_top_func.sdc         func       views, flow/views/top_sdc.tcl
 Top SDC        mcr_top/mcr_top_shift.sdc        shift      views, flow/views/top_sdc.tcl
@@ -54,16 +54,14 @@ Top SDC        mcr_top/mcr_top_jtag.sdc         jtag       views, flow/views/top
 ============== ================================ ========== ==================================
 
 The views target depends on the final databases of both levels
-(final-slice, abstract-slice, final-top and the ECO stage eco-idcode), so
-it builds the layouts only where they are missing or out of date.
-``make views VIEW_TOP_LAYOUT=build/mcr_top`` writes release 1.0's top views
-in their place. Two more sets of items belong to the
+(final-slice, abstract-slice and final-top), so it builds the layouts only
+where they are missing or out of date. Two more sets of items belong to the
 hand-off and are built or kept elsewhere, as the following table shows.
 
 =================== ======================================== ==============================
 Item                File                                     Step
 =================== ======================================== ==============================
-Scan views          build/mcr_top_idcode/scan/ (chain list,  views-scan, scripts/scan.mk
+Scan views          build/mcr_top/scan/ (chain list,         views-scan, scripts/scan.mk
                     scan-cell map, STIL, the slice's DEF
                     scan chains)
 Power-source points flow/mcr_top/power_sources.toml,         floorplan-top,
@@ -119,42 +117,29 @@ read back and must give every scene (each mode at SS and FF) the same worst
 and total negative slack as the sources, and must be written again
 unchanged. After any change of layout the views must be built again.
 
-1.3 Release 1.1
+1.3 Release 1.2
 ---------------
 
-Release 1.1 changes the version in the identification code from 1 to 2
-(0x2A3C5001) and nothing else of the function (Annaba-MCR ports and
-registers, section 11.1). It is made as a functional ECO on release 1.0's
-final routed top, so release 1.0's RTL and layout scripts stay as they were
-released. The change is a patch (eco/idcode.patch) that make applies to a
-copy of the RTL and the bench under build/eco/idcode/. ``make signoff``
-builds release 1.0 at both levels from a clean checkout and then the ECO.
+Release 1.2 keeps a consistent MBIST_STAT and STAT_READ across a core reset
+(Annaba-MCR ports and registers, section 11.2) and identifies itself as
+version 2, as release 1.1 did. The released RTL stays as it is. make copies
+rtl/ and tb/ to build/eco/release/ and applies two patches in order:
+eco/idcode.patch, the version of release 1.1, and eco/status.patch, the
+TAP's copy of the pass bits and a statistics snapshot without reset that the
+TAP captures only while its request is low.
+designs/mcr_top.json names that copy, so the top's synthesis, bench and
+sign-off read it, and the top is laid out again from it by the stages of
+release 1.0. The slice's RTL is unchanged, and its layout is release 1.0's.
 
-Synthesis of the patched copy changes the next state of exactly two
-registers, bits 28 and 29 of the TAP's data shift register, whose capture
-of the IDCODE register exchange values. A change on metal alone was looked
-for first and is not possible. No net of release 1.0 carries either new
-next state or its complement, and release 1.0 carries no spare cells. The
-two bits' own capture gates, rewired to each other's bit, would still lack
-two inversions that no cell of the layout drives. The ECO therefore changes
-all layers and adds the two cells listed in the following table next to the
-TAP's logic.
-
-================ =================== =========================================
-Instance         Cell                Function
-================ =================== =========================================
-eco_idcode_tielo TIELOx1_ASAP7_75t_R Holds the IDCODE input of bit 28's
-                                     capture gate low, 1.8 um from that gate
-eco_idcode_or    OR2x2_ASAP7_75t_R   Adds the IDCODE capture term to bit 29's
-                                     next state, 5.3 um from its register
-================ =================== =========================================
-
-Each new cell takes the site of a decap cell, and the rest of that site is
-filled again. No start cell moves or is removed, and only the four nets
-whose pins changed were routed again. The pins, their order, the outline,
-the clock tree and every start cell's place equal release 1.0's, so the
-LEF, the port budgets and the slice's views of release 1.0 serve release
-1.1 unchanged. The GDS, the netlist and the SPEF are release 1.1's own.
+The top's floorplan, pins, pin order, outline and power grid come from the
+same scripts and settings as release 1.0's. Placement, the clock tree and
+routing are the new run's own, so every top view is release 1.2's, and the
+ECO stage gives long test-mode nets and the slices' data inputs more
+margin than before (slew and hold on the detailed routes).
+Release 1.1's functional ECO (flow/mcr_top/eco_idcode.tcl and
+flow/mcr_top_idcode.mk, with tools/eco_idcode.mk and its sign-off
+configuration mcr_top-idcode) is not part of the build and runs at commit
+8d7b66d.
 
 2 Outline and pins
 ==================
@@ -302,19 +287,20 @@ Latency                           SS (ps)   TT (ps)   FF (ps)   Run
 ================================= ========= ========= ========= =============================
 Slice pin to the mean of the      227.6     170.9     139.2     Run 25, slice sign-off
 slice's registers
-Top pin to the mean of all        622.0     Not read  384.4     Run 27 layout, own clock
+Top pin to the mean of all        595.4     Not read  370.2     Run 29 layout, own clock
 62,649 registers                                                report
-Top pin to the top's own          626.6     Not read  380.7     Run 27 layout, own clock
+Top pin to the top's own          603.7     Not read  374.7     Run 29 layout, own clock
 registers (mean)                                                report
-Top pin to each slice's           618.4 to  Not read  382.0 to  Run 27 layout, own clock
-registers (mean)                  625.0               387.2     report
+Top pin to each slice's           588.7 to  Not read  365.1 to  Run 29 layout, own clock
+registers (mean)                  601.1               374.9     report
 ================================= ========= ========= ========= =============================
 
 Each Liberty view gives the slice's insertion delay at its corner as the
 clock-tree-path arcs of core_clk, which is how the top's timing sees the
-slices. The top's port registers stand within 18.9 ps (SS) and 16.1 ps (FF)
-of the block's mean (run 27 layout). The chip's clock tree must be balanced to the block's
-mean register arrival, to which every port budget refers (section 4).
+slices. The top's port registers stand within 20.6 ps (SS) and 14.0 ps (FF)
+of the block's mean (run 29 layout). The chip's clock tree must be balanced
+to the block's mean register arrival, to which every port budget refers
+(section 4).
 
 3.3 Reset sequence
 ------------------
@@ -514,9 +500,9 @@ Level   Static drop              Run
 ======= ======================== ===================================================
 Slice   0.21% VDD (1.45 mV),     Run 25, within its 0.6% (0.29% in run 17)
         0.20% VSS (1.43 mV)
-Top     1.64% VDD (11.4 mV),     Run 27, within its 1.8%, with each slice at its own
+Top     1.64% VDD (11.5 mV),     Run 29, within its 1.8%, with each slice at its own
         1.64% VSS (11.5 mV)      run's 64.04 mW
-Both    2.31% at 1.25 times      Run 27, (0.21% + 1.64%) x 1.25 by the project's IR
+Both    2.31% at 1.25 times      Run 29, (0.21% + 1.64%) x 1.25 by the project's IR
         full load                budget check, within the 3% of the requirement
 ======= ======================== ===================================================
 
@@ -552,9 +538,9 @@ The TAP is an IEEE 1149.1 controller on tck, tms, tdi, tdo and trst_n. Its
 instruction register is four bits long and resets to IDCODE, and tdo changes
 on the falling edge of tck. The instructions and data registers (IDCODE,
 MBIST_CTRL, MBIST_STAT, STAT_SEL, STAT_READ and BYPASS) are defined in
-Annaba-MCR ports and registers, section 11. The identification code is
-0x1A3C5001, in which the manufacturer identity is 0 until the integrator
-assigns one.
+Annaba-MCR ports and registers, section 11, whose section 11.1 gives the
+identification code of each release. Its manufacturer identity is 0 until
+the integrator assigns one.
 
 6.3 Memory BIST
 ---------------
@@ -599,8 +585,9 @@ The chip must supply or take care of the following:
 - At most 255 credits outstanding on each copy output, and credits after
   copy_up rises only for free slots.
 - At least four tck cycles between the update of STAT_SEL and the capture of
-  STAT_READ. An MBIST start updated during a core reset is kept only when
-  core_rst_n has been low for at least four tck cycles before the update.
+  STAT_READ, with the core out of reset. An MBIST start updated during a
+  core reset is kept only when core_rst_n has been low for at least four
+  tck cycles before the update.
 - Input drivers no weaker and output loads no heavier than those assumed in
   section 4, and a clock tree balanced to the block's mean register arrival.
 - Bumps at the sites of section 5.3, with VDD and VSS as given there, and
@@ -619,14 +606,15 @@ reset.
 
 The following limits apply to the hand-off:
 
-- Both levels are signed off (run 27: SIGNOFF PASS, each with its record,
-  and the release runs of release 1.0). The top's static drop is 1.64% on
-  both rails against its 1.8% share, and the block stands at 2.31% at
+- Both levels of release 1.2 are signed off (run 29: SIGNOFF PASS, each
+  with its record, and both release runs). The top's static drop is 1.64%
+  on both rails against its 1.8% share, and the block stands at 2.31% at
   1.25 times full load, within the requirement's 3%.
-- The top's clock report (18.9 ps at SS and 16.1 ps at FF from the block's
-  mean, against 30 ps) and flat timing (setup +39.0 ps at SS, hold +5.0 ps
-  at SS and +9.6 ps at FF) pass on run 27's layouts. The top's setup at SS
-  stands at +39.4 ps in the sign-off.
+- The top's clock report (20.6 ps at SS and 14.0 ps at FF from the block's
+  mean, against 30 ps) and flat timing (setup +62.3 ps at SS, hold +12.9 ps
+  at SS and +5.8 ps at FF) pass on run 29's layouts. The top's setup at SS
+  stands at +63.1 ps in the sign-off. Flat timing reads the slices' data
+  inputs about 4 ps worse than the sign-off does through the slice's view.
 - The top is extracted in OpenROAD; the slice still by the router, whose
   extraction read the top's long clock trunks up to 9.5 ps faster. The
   slice's sign-off, which extracts on its own, passes with +9 ps of hold.
