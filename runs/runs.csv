@@ -48,3 +48,8 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_and_memory_area_um2
 28,2026-12-21,mcr_top,eco,0.039,0.000,0.005,0,0,,ff29845,functional ECO of release 1.1 (IDCODE version 2) on release 1.0's routed top: a TIELOx1 and an OR2x2 added beside the TAP's logic; none removed or moved; 4 nets routed again with no router violation; bit 29's crossing setup 955.1 to 911.9 ps at SS
 28,2026-12-21,mcr_slice,signoff,0.158,0.000,0.009,,0,12697,e3b6971,clean make signoff with --record: SIGNOFF PASS (28 checks); release run on ff29845 passes (29 checks with the record matched 17 of 17) with mutants 30 of 30
 28,2026-12-21,mcr_top,signoff,0.039,,0.0051,,0,,ff29845,release 1.1 (configuration mcr_top-idcode) in the clean make signoff: stopped twice by the out-of-memory killer beside other runs and passed on the third attempt with --record: SIGNOFF PASS (30 checks); frozen 5 of 5 and goals 5 of 5 (2 cells added 0 removed 0 moved 5 nets rerouted); release run passes (31 checks with the record matched 17 of 17)
+29,2026-12-22,mcr_slice,signoff,0.158,0.000,0.009,,0,12697,a468cdc,clean clone with --record: SIGNOFF PASS (28 checks); release run passes (29 checks with the record matched 17 of 17); slice layout as in run 28
+29,2026-12-22,mcr_top,eco,0.062,0.000,0.008,0,0,,40424a4,first layout of release 1.2 from the patched copy: top sign-off FAIL on electrical alone (test-mode net's far load 397.9 ps against 320 ps after its midway repeater was legalized 70 um away)
+29,2026-12-22,mcr_top,eco,0.062,0.000,0.008,0,0,,a51cb29,routed round gives 2 load pins over 272 ps of slew a repeater each: top electrical 31 of 31; own flat hold -1.1 ps at FF on 3 slice ingress inputs (sign-off +3.2 ps)
+29,2026-12-22,mcr_top,eco,0.062,0.000,0.012,0,0,,8efb36e,slice data inputs under 15 ps of routed hold buffered (551): flat hold +5.8 ps FF; 31852 cells placed
+29,2026-12-22,mcr_top,signoff,0.063,,0.0101,,0,,8efb36e,release 1.2 with --record: SIGNOFF PASS (29 checks); IR 1.64% on both rails; every own check passes; release run passes (30 checks with the record matched 17 of 17)

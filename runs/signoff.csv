@@ -16,19 +16,19 @@ mcr_slice,timed_endpoints,70801
 mcr_slice,wire_length_um,327817
 mcr_top,bench_slice_gbps,435.2
 mcr_top,bench_slice_spill_gbps,248.6
-mcr_top,cell_area_um2,5232.21
+mcr_top,cell_area_um2,4374.03
 mcr_top,core_area_um2,296597
 mcr_top,die_area_um2,299412
-mcr_top,excepted_endpoints,1750
+mcr_top,excepted_endpoints,2800
 mcr_top,exceptions,21
-mcr_top,hold_slack_ns,0.005056
+mcr_top,hold_slack_ns,0.010066
 mcr_top,max_delays_ns,1.176
 mcr_top,period_ns,1.176
-mcr_top,power_mw,533.57
-mcr_top,setup_slack_ns,0.039406
-mcr_top,synth_cells,11354
-mcr_top,timed_endpoints,99218
-mcr_top,wire_length_um,902653
+mcr_top,power_mw,532.273
+mcr_top,setup_slack_ns,0.063075
+mcr_top,synth_cells,11522
+mcr_top,timed_endpoints,99808
+mcr_top,wire_length_um,883212
 mcr_top-idcode,bench_slice_gbps,435.2
 mcr_top-idcode,bench_slice_spill_gbps,248.6
 mcr_top-idcode,cell_area_um2,5232.34
